@@ -1,0 +1,1138 @@
+========================
+Dispur-PCS specification
+========================
+
+Design
+======
+
+Dispur-PCS is the transmit PCS and gearbox of one SerDes edge. It takes scrambled 64b/66b blocks
+from the encoder cluster on 32 valid/credit slots, distributes them over virtual lanes (VL), inserts
+alignment markers with their BIP in the 50G and 100G modes, converts each VL from 66-bit blocks to
+64-bit words, bit-interleaves the VLs of each physical lane and hands 32-bit words to 64 SerDes
+transmitters at 25.78125 Gb/s. RS-FEC ports bypass the block.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 12 16 22 50
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``dispur_pcs``
+     - 1
+     - ingress retiming registers, AHB-Lite slave, register bus with one register station per
+       partition, reset synchronizers, test control
+   * - partition
+     - ``pcs_partition``
+     - 8, ``u_part0`` to ``u_part7`` from west to east
+     - ingress steering and credits, marker insertion, four slices, eight lane FIFOs, eight
+       ``fakeregfile_64x64`` macros
+
+The partition is hardened once and placed eight times without mirroring. One GDS, one abstract and
+one B0 ECO script serve all eight placements. Partition ``p`` owns ingress slots ``4p`` to ``4p+3``,
+credit lines ``8p`` to ``8p+7`` and physical lanes ``8p`` to ``8p+7``. Inside a partition, slice
+``s`` (0 to 3) owns slot ``s``, credit lines ``2s`` and ``2s+1``, lanes ``2s`` and ``2s+1`` (local
+lane ``m`` = 0 and 1 of the slice), local VLs 0 to 9 and two residue macros. Numbers below are local
+to a partition unless the text says otherwise.
+
+A block passes through five units. The ingress register of its slot samples it, the steering stage
+accepts it against a credit and assigns it a VL, the marker stage passes it on or replaces a marker
+token by a marker block, the merge unit of the VL's slice shifts it onto the VL's partial word, and
+the complete 64-bit words go to the slice's residue memory. For each physical lane a packer reads
+one word from each of the lane's VLs, interleaves their bits into FIFO entries, and the lane FIFO
+crosses them into the ``serdes_clk`` domain, where they leave as 32-bit words on ``ser_data``.
+
+Bit order
+---------
+
+Bit 0 of a 66-bit block is transmitted first. The sync header is in bits 1:0. A data block has
+``data[1:0] = 2'b10`` (first bit 0, second bit 1, written "01" in IEEE 802.3 Clause 49) and a control
+block ``data[1:0] = 2'b01``. Blocks arrive scrambled and pass through unchanged. Markers are not
+scrambled.
+
+A VL stream is its blocks back to back, bit 0 first. Residue word ``w`` of a VL holds stream bits
+``64w`` to ``64w+63``, with word bit 0 the earliest. On ``ser_data``, bit ``32l`` of lane ``l`` is
+the first on the line.
+
+Modes, ports and virtual lanes
+==============================
+
+Each slice has a mode in ``cfg_mode[2s+1:2s]``. The 100G mode needs both slices of a pair (slices 0
+and 1, or 2 and 3) set to 2. Any other setting that contains a 2, and the value 3, is reserved, and
+the ports of a slice in a reserved setting are never active.
+
+.. list-table:: Ports per mode
+   :header-rows: 1
+   :widths: 10 10 18 14 14 10 14 10
+
+   * - Mode
+     - ``cfg_mode``
+     - Ports
+     - VLs per port
+     - Lanes per port
+     - VLs per lane (K)
+     - Credit lines, enable bit
+     - Markers
+   * - 25G
+     - 0
+     - two per slice, port ``q`` selected by ``ing_port[s]``
+     - 1 (local VL ``q``)
+     - 1 (lane ``m = q``)
+     - 1
+     - line ``2s+q``, ``cfg_enable[2s+q]``
+     - none
+   * - 50G
+     - 1
+     - one per slice
+     - 4 (local VLs 0 to 3)
+     - 2
+     - 2
+     - line ``2s``, ``cfg_enable[2s]``
+     - IEEE 802.3 Table 82-3, lanes 0 to 3
+   * - 100G
+     - 2 on slices ``2k`` and ``2k+1``
+     - one per pair ``k``
+     - 20 (global VL ``g``)
+     - 4
+     - 5
+     - lines ``4k`` and ``4k+2``, ``cfg_enable[4k]``
+     - IEEE 802.3 Table 82-2, lanes 0 to 19
+
+In 50G, ``ing_port`` is ignored and ``cfg_enable[2s+1]`` has no effect. The 50G markers are those of
+the 40GBASE-R lanes 0 to 3, which Clause 133 reuses for 50GBASE-R. In 100G, slice ``2k`` holds the
+even global VLs at local index ``g/2`` and slice ``2k+1`` the odd ones at local index ``(g-1)/2``. A
+100G port uses port 0 of both slots of its pair. Slot ``2k`` carries line ``4k`` and slot ``2k+1``
+carries line ``4k+2``. The enable bits of port 1 and of slice ``2k+1`` have no effect.
+
+Distribution
+------------
+
+A port keeps a round-robin VL pointer running from 0 to N-1 (N = 1, 4 or 20). Every accepted block
+takes the pointer's VL, and the pointer advances. When both slots of a 100G pair deliver an accepted
+block in one cycle, the lower slot's block is the earlier in the stream and takes VL ``g``, and the
+upper slot's block takes ``g+1``. A single accepted block on either slot takes ``g``. The blocks then
+go to the slice given by the parity of their VL through a 2x2 crossbar, so each slice receives at
+most one block per cycle.
+
+Lane map
+--------
+
+The lane map gives, for each physical lane, the local VLs of its slice that it interleaves, in
+positions 0 to K-1. Lane ``l`` of a partition takes position ``k`` from
+``cfg_lane_map[20l+4k+3:20l+4k]``.
+The reset value puts VL ``m+2k`` at position ``k`` of local lane ``m``, which is valid in all three
+modes. Lane ``m`` then carries VL ``m`` in 25G, VLs {0, 2} and {1, 3} in 50G, and {0, 2, 4, 6, 8} and
+{1, 3, 5, 7, 9} in 100G. In 25G the map is ignored. In 50G and 100G software must program a
+permutation of the port's VLs of the slice over the positions that the mode uses (two per lane in
+50G, five per lane in 100G). Any other map gives undefined data on the slice's lanes. A lane takes
+VLs of its own slice only.
+
+Pipeline
+========
+
+.. list-table:: Core clock edges
+   :header-rows: 1
+   :widths: 8 12 24 56
+
+   * - Edge
+     - Level
+     - Register
+     - Work done before the edge
+   * - 1
+     - top
+     - ingress retiming
+     - none, the ports ``ing_valid``, ``ing_port`` and ``ing_data`` feed the register directly
+   * - 2
+     - partition
+     - steering
+     - acceptance (active port and a credit on the line), VL assignment, 100G crossbar, marker
+       tokens
+   * - 3
+     - partition
+     - marker
+     - marker block in place of a token, BIP update of the VL
+   * - 4
+     - partition
+     - merge
+     - shift and merge, one or two complete words, per-VL partial word and count
+   * - 5
+     - partition
+     - residue write
+     - macro write edge, ``wen_in`` and ``wdata_in`` from the merge register
+   * - 6
+     - partition
+     - residue read
+     - macro read edge, ``raddr_in`` chosen in the cycle between edges 5 and 6
+   * - 7
+     - partition
+     - packer group register
+     - captures ``rdata_out``
+   * - 8
+     - partition
+     - FIFO entry
+     - first entry of the complete group, written when the FIFO has room
+   * - 9
+     - none
+     - spare
+     - kept for a timing fix found in layout
+
+The partition's input ports feed logic that ends at the steering register. The path from the top's
+retiming register therefore crosses the partition boundary within one cycle.
+
+The latency is counted from edge 1 to the edge that writes the first FIFO entry of the packer group
+that holds the block's first bit. For a block that completes its group, while its VL holds no older
+residue word, the FIFO has room and no older entry of the lane is waiting, the latency is 7 core
+cycles (edge 1 to edge 8). In the numbering that counts the sampling cycle as cycle 1, this is cycle
+8, one below the limit of 9 cycles. It does not depend on traffic on other lanes, because a read of a
+word written at the previous edge has priority at its bank (see Residue memory). A block that does
+not complete its group waits for the group's other VLs (see Group-formation wait).
+
+Shift-merge
+===========
+
+Each slice has one merge unit. It keeps per-VL state in flip-flops: ``partial[61:0]`` and an even
+bit count ``c`` (0 to 62, stored as ``c/2`` in 5 bits). For a block ``B`` of VL ``v`` with count
+``c`` and partial word ``P``::
+
+    merged[127:0] = (B << c) | P
+    word0         = merged[63:0]                  always complete
+    word1         = merged[127:64]                complete when c = 62
+    new partial   = merged[127:64], count c + 2   when c < 62
+    new partial   = 0, count 0                    when c = 62
+
+Markers are merged like any other block. A merge with ``c = 62`` writes two words.
+
+The loop that must close in one core cycle runs from the count through the 128-bit shifter and the
+OR into the merge register. It closes for four reasons.
+
+* The new partial word depends only on ``B`` and ``c``, because ``P`` has fewer than 64 bits and
+  enters only the OR that forms ``word0``. The count depends only on ``c``.
+* When the same VL is merged in consecutive cycles, the second merge takes its count from a copy
+  computed in the previous cycle (``c`` + 2, held in the merge register) and its partial word from
+  the merge register, not from the state registers, which are written one edge later. The choice is
+  one 2:1 multiplexer ahead of the shifter, and its select comes from two registered VL numbers.
+* Because ``c`` is even and below 64, the shifter's levels for shifts by 1 and by 64 have constant
+  selects, and five of its seven levels remain.
+* The count is held in four copies per VL and in the merge register, each copy driving the selects
+  of 32 of the 128 shifter bits, which keeps buffer trees off the select nets.
+
+Timed from the SS Liberty tables with 100 ps of wire, scan flip-flops with 70 to 85 ps clock-to-Q
+and 27 ps uncertainty, the loop has an estimated slack of +50 ps in LVT and misses by about 170 ps in
+RVT. The merge unit is therefore built in LVT, with SLVT only where a path still needs it, and the
+merge unit of a slice is placed as one compact group. The measured slack is given under
+Implementation results.
+
+Residue memory
+==============
+
+Each slice keeps the residue of its ten VLs in two ``fakeregfile_64x64`` macros (bank 0 and bank 1),
+each behind a ``residue_ram`` wrapper. ``wclk`` and ``rclk`` both run on ``core_clk`` and
+``wmask_in`` is tied high. A VL owns a ring of twelve words with index ``i`` (0 to 11). Word ``i``
+of VL ``v`` is in bank ``(i + v) mod 2`` at address ``6v + i/2`` (integer division). Addresses 60 to
+63 are unused. Each VL has a write pointer, a read pointer and a word count.
+
+The two words of a ``c = 62`` merge go to ring slots ``i`` and ``i+1``, which are in different banks,
+and are written at the same edge. A word written at edge ``n`` can be read at edge ``n+1`` at the
+earliest. A read and a write of one address at the same edge are undefined in the macro (the model
+returns X), and they do not occur because a word is read only after its write edge and a slot is
+written again only after its word has been read, as long as a VL holds at most eleven complete words
+(see Credit sizing). The RTL carries an immediate assertion that fires on a write into a slot whose
+word has not been read.
+
+Each bank has one read port and serves the two lanes of the slice. Per bank and edge, a read of a
+word written at the previous edge goes first. There is at most one such word per bank and edge,
+because a merge writes at most one word into each bank. Otherwise the two lanes take turns, and
+within a lane the lowest map position goes first. The fresh-word priority keeps a group that waits
+for its last word from being delayed by other traffic, which makes the latency independent of other
+lanes.
+
+The bank depends on ``v`` as well as ``i`` because the VLs of a port advance in step. The ten VLs of
+a slice are five even and five odd, and for any word index each bank holds five of the ten words,
+whatever the lane map. A 100G slice then needs five reads per bank in the 14 core cycles that a
+group lasts on the line. A bank chosen by ``i`` alone would put all ten in one bank. In 2x25G the two
+VLs are independent, and the consecutive words of each alternate between the banks.
+
+The macro timing views are typical only and are derated by 10% in the SDC. Clock to ``rdata_out`` is
+218 ps, and setup and hold at the inputs are 50 ps.
+
+Packer
+======
+
+Each lane has a packer with two group registers of 320 bits (five 64-bit word slots), used as a
+ping-pong pair. A group is the next word of each of the lane's K VLs, in map positions 0 to K-1.
+
+* The filling register requests the word of each position as soon as the VL has a complete word in
+  the residue. The words can arrive in any order. Every word read counts as a drain event for its
+  port.
+* A register whose K words have all been captured is complete. It writes its K entries into the FIFO
+  in order, one per cycle whenever the FIFO has room, while the other register fills. It is free
+  again after its last entry.
+* The first entry of a complete group is written at the edge after its last word is captured (edge 8
+  of the pipeline), unless the FIFO is full or the other register still has entries to write.
+
+A group of K words makes K FIFO entries (64K line bits). Line bit ``j`` (0 first) of a group is bit
+``floor(j/K)`` of the word at map position ``j mod K``, and FIFO entry ``e`` of the group holds line
+bits ``64e`` to ``64e+63``. With K = 1 the entry is the word itself.
+
+Two registers are needed because a 100G group is five entries, which no FIFO depth from 3 to 5 can
+take at once behind a running reader. With one register the lane would stop reading while the last
+entries wait for room, and the line would run dry.
+
+For an inactive lane the packer makes no new reads and clears its state. The ``drain`` outputs count
+the words read per port per cycle, registered. In 25G, VL 0 drains to port 0 and VL 1 to port 1. In
+50G and 100G all VLs drain to port 0, and the 100G port collects the drains of both slices.
+
+Lane FIFO
+=========
+
+``lane_fifo #(DEPTH)`` holds ``FIFO_DEPTH`` entries of 64 bits, written on ``core_clk`` by the packer
+and read on ``serdes_clk``. ``FIFO_DEPTH`` is a parameter of ``pcs_partition``, accepted from 3 to 5,
+default 4 (see FIFO depth).
+
+The pointers count modulo ``2 * DEPTH`` in a cyclic Gray code of that length, in which exactly one bit
+changes per step, the wrap included (depth 3: 000, 001, 011, 010, 110, 100). Each pointer crosses to
+the other side through a two-stage ``sync_cell`` and is compared in binary after decoding. The write
+side registers its ready signal from the synchronized read pointer, and the packer writes at the
+next edge.
+
+The read side starts once the FIFO holds ``START_LEVEL = 2`` entries as seen through its
+synchronizer. It then sends one 32-bit word per ``serdes_clk`` cycle, bits ``[31:0]`` of an entry in
+one cycle and ``[63:32]`` in the next, and advances its read pointer with the upper half. If an entry
+is due and the FIFO is empty, the lane underflows. The word is zero, ``underflow_toggle`` changes, and
+the read side waits for ``START_LEVEL`` again. While stopped or waiting it sends zeros. Underflow
+events are spaced by at least the restart threshold, which lets the core side see each change of the
+toggle. The slice synchronizes the toggle and sets the sticky bit ``sts_underflow[l]`` on each change.
+A ``cfg_clear_underflow[l]`` pulse clears it, and an event in the same cycle wins. A reset of either
+domain alone must not set the bit.
+
+When a port is disabled, its lanes send the entries already in their FIFOs, then underflow once
+(setting ``sts_underflow``) and send zeros.
+
+Each side's reset crosses into the other side as a four-phase request and acknowledge, so that a
+reset of any length reaches both sides. While either side is in reset as that side sees it, both
+pointers are held at zero and the write side reports full to the packer. A side clears its pointer
+only while it sees the other side holding, because the jump to zero changes several bits at once.
+The residue keeps its words, no drain happens and credits stop. Only the entries already in the FIFO
+are lost. When both resets have ended, the lane restarts from the start threshold. The line then
+resumes with the next entry that the packer writes, which need not start a group.
+
+Credits
+=======
+
+Each credit line (0 to 7) carries credits for one port, as ``ing_credit[2s+q]``, one pulse per
+credit. The outstanding count of a line is the number of credits issued on it less the blocks that
+used one. A block uses a credit when it arrives on its line while the line's outstanding count is
+above zero, whether it is accepted or not.
+
+A block arriving on slot ``s`` belongs to line ``2s + ing_port[s]`` in 25G and to line ``2s`` in all
+other settings. It is accepted when its port is active and the line's outstanding count is above
+zero. Otherwise it is discarded and sets the sticky bit ``sts_discard[line]``, which a
+``cfg_clear_discard[line]`` pulse clears (an event in the same cycle wins).
+
+.. list-table:: Initial credits
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Mode
+     - Per line
+     - Per port (C)
+     - VLs per port (N)
+   * - 25G
+     - 10
+     - 10
+     - 1
+   * - 50G
+     - 36
+     - 36
+     - 4
+   * - 100G
+     - 64 on lines ``4k`` and ``4k+2``
+     - 128
+     - 20
+
+Activation
+----------
+
+Setting a port's enable bit makes the port active once the outstanding count of each of its lines
+is at or below that line's initial credits and, in 50G and 100G, the port's total outstanding count
+is at or below ``P * N`` (P is the marker period, see Alignment markers). Until then the encoder
+spends its surplus credits on blocks that are discarded. At activation the port's state is cleared
+(VL pointer, round counter, BIP, merge state, residue pointers and packer groups), the marker period
+is latched from ``cfg_marker_period``, and the port is owed its initial credits less those still
+outstanding. The credit issuer issues nothing in the first active cycle. Clearing the enable bit
+makes the port inactive at the next core edge, and its blocks still in the pipeline are dropped.
+
+The first condition keeps the residue safe when a port changes to a mode with fewer credits (100G to
+25G leaves up to 64 credits at the encoder where 10 fit). The second keeps the credits that the
+encoder holds inside the first marker period, which matters only for short periods (P below 9 in 50G
+or below 7 in 100G) after a reconfiguration.
+
+Earning and withholding
+-----------------------
+
+An active port earns one credit per 66 bits that its packers read from the residue (64 bits per
+word, with the remainder kept), less one credit per marker inserted on one of its VLs. The
+owed count is signed and may go negative during a marker round. Owed credits are issued at most one
+per line per cycle. A 100G port with one credit to issue gives it to the line with fewer outstanding,
+the lower line on a tie, and with two or more it issues on both lines.
+
+For a port with initial credits C, the following sum is constant while the port is active, where the
+held bits are those of its blocks in the pipeline, its partial words and its residue::
+
+    66 * (owed + outstanding) + held bits + remainder = 66 * C
+
+The Murphi credit model checks this conservation, and a bench run over many short marker periods
+checks that the outstanding count returns to C.
+
+Credit sizing
+-------------
+
+The initial credits keep each VL of a port at eleven complete residue words or fewer. A ring slot is
+then not written while its word is unread. Because the owed count reaches ``-N`` at the end of a
+marker round at the lowest, the held bits of a port are at most ``66 * (C + N)``. A VL's share of that is ``66 * C / N`` plus its marker (66 bits, 50G and 100G only),
+plus its imbalance against the port's mean. A VL can be at most one block ahead of the mean in what
+it has received (round-robin distribution), and is allowed to be a number of words behind the mean in
+what it has had read. Eleven complete words and a partial word hold at most 767 bits.
+
+.. list-table:: Held bits per VL against 767 bits
+   :header-rows: 1
+   :widths: 10 13 13 13 17 17 17
+
+   * - Mode
+     - ``66 * C / N``
+     - Marker
+     - Receive imbalance
+     - Drain imbalance allowed
+     - Total
+     - Margin
+   * - 25G
+     - 660
+     - 0
+     - 0
+     - 0 (one VL)
+     - 660
+     - 107
+   * - 50G
+     - 594
+     - 66
+     - 49.5
+     - 48 (one word)
+     - 757.5
+     - 9.5
+   * - 100G
+     - 422.4
+     - 66
+     - 62.7
+     - 182.4 (three words)
+     - 733.5
+     - 33.5
+
+The receive and drain terms are ``(N-1)/N`` times a block and a word. The 50G figure is the tightest.
+It assumes that the two lanes of a 50G port differ by at most one group in what they have read. They
+do, because both lanes are read at the line rate from a start that differs by less than one entry,
+and both buffer at most the same FIFO depth and two groups. A lane falls further behind only when its
+own VLs are empty, and then they are not at risk. The residue assertion is active in all bench runs.
+
+Alignment markers
+=================
+
+Markers are inserted in 50G and 100G. After each period of P rounds of data (a round is one block
+per VL, and P is the period latched at activation, 1 to 16383, where 0 behaves as 1, reset value
+16383) the port inserts one marker on each VL. With the reset value a VL carries one marker per
+16384 blocks.
+
+* The credit issuer counts the data credits of the period, including the whole initial
+  grant (those still outstanding at activation and those issued after it). When the count reaches
+  ``P * N`` it stops issuing.
+* The steering stage counts the data blocks accepted in the period. When the count reaches ``P * N``
+  it emits N marker tokens in VL pointer order, one per slice per cycle, which the marker stage turns
+  into marker blocks. A 50G round takes 4 cycles and a 100G round 10.
+* After the last token both counts restart and issuing resumes.
+
+No data block waits behind a marker, because all credits of the period have been used when the
+round starts, and no new credit is issued until it ends. The BIP accumulator of a VL holds the even
+parity of the VL's bits from and including the previous marker (IEEE 802.3 Clause 82.2.8). After a
+marker it restarts from the marker's own parity, which is 0x08 because the complemented octets cancel
+and leave sync header bit 0 in BIP bit 3. At activation it restarts from zero.
+
+.. list-table:: Marker block
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Value
+   * - 1:0
+     - sync header
+     - ``2'b01`` (control)
+   * - 9:2, 17:10, 25:18
+     - M0, M1, M2
+     - marker encoding of the VL
+   * - 33:26
+     - BIP3
+     - parity of the VL since the previous marker
+   * - 41:34, 49:42, 57:50
+     - M4, M5, M6
+     - ``~M0``, ``~M1``, ``~M2``
+   * - 65:58
+     - BIP7
+     - ``~BIP3``
+
+BIP3 bit ``k`` covers the block bits of IEEE 802.3 Table 82-4: bit 0 takes bits 2, 10, ..., 58, bit
+1 takes 3, 11, ..., 59, bit 2 takes 4, ..., 60, bit 3 takes 0 and 5, 13, ..., 61, bit 4 takes 1 and
+6, 14, ..., 62, bit 5 takes 7, ..., 63, bit 6 takes 8, ..., 64, and bit 7 takes 9, ..., 65.
+
+.. list-table:: Marker encodings (M0 M1 M2, hexadecimal)
+   :header-rows: 1
+   :widths: 10 20 10 20 10 20
+
+   * - Lane
+     - 100G (Table 82-2)
+     - Lane
+     - 100G
+     - Lane
+     - 50G (Table 82-3)
+   * - 0
+     - C1 68 21
+     - 10
+     - FD 6C 99
+     - 0
+     - 90 76 47
+   * - 1
+     - 9D 71 8E
+     - 11
+     - B9 91 55
+     - 1
+     - F0 C4 E6
+   * - 2
+     - 59 4B E8
+     - 12
+     - 5C B9 B2
+     - 2
+     - C5 65 9B
+   * - 3
+     - 4D 95 7B
+     - 13
+     - 1A F8 BD
+     - 3
+     - A2 79 3D
+   * - 4
+     - F5 07 09
+     - 14
+     - 83 C7 CA
+     -
+     -
+   * - 5
+     - DD 14 C2
+     - 15
+     - 35 36 CD
+     -
+     -
+   * - 6
+     - 9A 4A 26
+     - 16
+     - C4 31 4C
+     -
+     -
+   * - 7
+     - 7B 45 66
+     - 17
+     - AD D6 B7
+     -
+     -
+   * - 8
+     - A0 24 76
+     - 18
+     - 5F 66 2A
+     -
+     -
+   * - 9
+     - 68 C9 FB
+     - 19
+     - C0 F0 E5
+     -
+     -
+
+Register block
+==============
+
+The register block is an AHB-Lite slave at the west end of the top, a register bus in the core
+domain, and one register station per partition in the top's north strip. The register map and the
+AHB behaviour seen at the ports are in the interface specification, sections Register map and
+AHB-Lite.
+
+An access to a partition register (addresses 0x100 to 0x8FF) crosses from ``ahb_hclk`` to
+``core_clk`` through a four-phase request and acknowledge handshake. The request and the acknowledge
+are levels, each through a ``sync_cell``, and the payload (address, write flag and write data on the
+way in, read data on the way back) is held stable from the request until the acknowledge is seen.
+The core-side master sends the access on the register bus, which runs east through the eight
+stations with one pipeline stage per station. Station ``p`` performs the access when it reaches it
+and returns the response westward, again one stage per station. ``ahb_hreadyout`` stays low until the
+response is back in the AHB domain. The wait is not fixed. For partition 7 it is estimated at about
+13 ``ahb_hclk`` cycles (two synchronizers, 16 station stages and the master), and an access that
+follows another at once waits about 5 cycles more while the handshake returns to idle.
+
+Each station holds its partition's configuration (``MODE``, ``ENABLE``, ``MARKER_PERIOD``,
+``LANE_MAP``), drives the ``cfg_`` inputs of its partition directly and reads its ``sts_`` outputs
+directly. A write of 1 to a ``DISCARD`` or ``UNDERFLOW`` bit makes a one-cycle pulse on the matching
+``cfg_clear_`` input.
+
+The handshake survives a reset of either side as follows.
+
+* A flag in the AHB domain tells the slave when the core domain is in reset. It is set at once by
+  ``core_rst_n`` and released two ``ahb_hclk`` cycles after the core side of the handshake has left
+  its reset. An access that needs the core domain while the flag is set, or that was waiting when it
+  was set, ends with a two-cycle ERROR and drops its request.
+* After its own reset the core side takes a request only once it has seen the request low. A
+  request left over from before the reset is thus not performed.
+* The core side synchronizes ``ahb_hresetn``. While it sees the AHB reset it keeps its acknowledge
+  low, lets a transaction already on the bus finish and drops its response, and takes no request.
+  After the reset it treats the request level as new once the abandoned transaction has drained.
+* After ``ahb_hresetn`` rises the AHB side starts no core request for 5 ``ahb_hclk`` cycles, and not
+  before it sees the acknowledge low. The 5 cycles cover the core side's view of the reset (up to 3
+  core cycles) and the return of a dropped acknowledge (one core cycle and 3 ``ahb_hclk`` cycles).
+  The response of an abandoned access therefore cannot complete the next one.
+
+Clocks and resets
+=================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 14 14 22 18 18
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup / hold uncertainty (A0)
+     - Reset
+     - Used in
+   * - ``core_clk``
+     - 1.125 GHz
+     - 888.889 ps
+     - 27 / 5 ps
+     - ``core_rst_n``
+     - top and partition
+   * - ``serdes_clk``
+     - 805.664 MHz
+     - 1241.212 ps
+     - 37 / 5 ps
+     - ``serdes_rst_n``
+     - partition (the top passes it through)
+   * - ``ahb_hclk``
+     - 500 MHz
+     - 2000 ps
+     - 60 / 5 ps
+     - ``ahb_hresetn``
+     - top
+
+The three clocks are asynchronous to each other. B0 raises the hold uncertainty to 10 ps. One SerDes
+word clock serves the whole edge, because the SerDes lanes of one edge share a transmit PLL.
+
+``core_rst_n`` and ``serdes_rst_n`` are active low, asserted asynchronously and released through a
+two-stage ``reset_sync`` in each level that uses them. The top passes ``serdes_rst_n`` and
+``core_rst_n`` to the partitions, and each partition synchronizes its own. Below each synchronizer a
+pipelined tree of reset registers (at most three stages, one register per unit) drives the
+synchronous ``reset`` input of each unit, because one net cannot reach 9,000 flip-flops in a core
+cycle. ``ahb_hresetn`` is used as the AHB fabric delivers it, synchronous to ``ahb_hclk`` and timed as
+an AHB input, and the AHB slave resets synchronously on it without a synchronizer. No register other
+than the reset synchronizer stages has an asynchronous reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - What it resets
+     - What the rest of the design sees
+   * - ``core_rst_n``
+     - all core registers: stations (configuration to reset values, all ports disabled), ingress,
+       credits (outstanding 0), merge state, residue pointers, packers, FIFO write sides
+     - ``ing_credit`` is 0 and ingress blocks are ignored. The encoder resets its credit counters with
+       the same reset. FIFO read sides hold and send zeros. AHB accesses to partition registers end
+       with ERROR, and ``TOP_STATUS`` bit 0 is set.
+   * - ``serdes_rst_n``
+     - FIFO read sides, ``ser_data`` registers
+     - Read sides send zeros and write sides report full, so the residue and the credits stop. The
+       entries in the FIFOs are lost, and each lane restarts from the start threshold. Ingress keeps
+       accepting blocks for credits already outstanding, which the residue has room for.
+   * - ``ahb_hresetn``
+     - the AHB slave and the AHB side of the handshake
+     - An access in flight is abandoned (a write may or may not take effect) and its response is
+       not used. Configuration and traffic continue.
+
+No port accepts a transfer while the logic behind it is in reset. While the core reset is asserted
+``ing_credit`` is 0 and ingress blocks are ignored. The reset tree needs up to four core cycles to
+reach all units after ``core_rst_n`` falls. A credit pulse can still appear in that time, and the
+encoder ignores it because it is in reset itself. AHB accesses during the AHB reset are not possible,
+since the fabric's master is reset with it, and ``ahb_hreadyout`` is high in and after reset.
+
+In the first cycle after each reset:
+
+* after ``core_rst_n`` rises, an AHB access to a partition register ends with ERROR (the flag is still
+  set) and an ingress block is ignored or discarded (no credit can exist yet),
+* after ``serdes_rst_n`` rises, ``ser_data`` is zero until the lane has reached the start threshold,
+* after ``ahb_hresetn`` rises, an access is accepted in its address phase, its data phase waits until
+  the core side has drained any abandoned transaction, and it is then performed once with its own
+  response.
+
+Reset synchronizer stages are non-scan flip-flops with asynchronous clear, because no ASAP7 scan
+flip-flop has one. With ``test_mode`` at 1 a synchronizer's output follows its raw reset port, and the
+tester controls the resets directly.
+
+Scan and clock gating
+=====================
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` all three clocks run at 100 MHz and
+``scan_en`` and ``test_mode`` are 1. In ``func`` both are 0, and capture uses the ``func`` timing.
+
+Every flip-flop is a scan flip-flop except the first stage of each ``sync_cell`` (registers named
+``stage1``) and both stages of each ``reset_sync``. Chains do not cross clock domains and hold at most
+3,000 flip-flops each. A partition has six chains, 0 to 4 on ``core_clk`` and 5 on ``serdes_clk``. The
+top has 52 chains, where chain ``6p + c`` is partition ``p`` chain ``c``, chains 48 to 50 are the
+top's own ``core_clk`` chains and chain 51 its ``ahb_hclk`` chain. The RTL ties ``scan_out`` to 0 and
+the flow stitches the chains. The residue macros are outside the chains.
+
+Register banks of 16 or more bits that share an enable are clock gated through the ``clock_gate``
+wrapper, which holds one ``ICGx1_ASAP7_75t_L``. This covers the per-VL merge state, the BIP
+accumulators, the packer word slots, the FIFO entries and the station configuration. The gate's
+``test_enable`` (the ICG's ``SE`` pin) is driven by ``scan_en``, which keeps the gated clocks running
+during shift.
+
+Floorplan
+=========
+
+Outline and strips
+------------------
+
+The die is one row of eight partitions along the die edge (south), with a 2.5 um south strip for the
+``ser_data`` port buffers, a 5.5 um north strip and a 14 um west region. The north strip holds the
+ingress retiming registers directly above their slices, the register stations above their
+partitions, the register bus and the ``core_clk`` trunk. The west region holds the AHB slave, the
+core-side master, the top's reset synchronizers and the test control. The channels between
+partitions are 2 um wide, and the first partition starts at x = 14 um.
+
+The partition's size follows from its synthesized cell area (see Cells, flip-flops and area). Its
+height and width are chosen together so that the die stays near 7:1. With the present estimate the
+partition is 127 x 145 um and the die 1,046 x 153 um (6.8:1). The first synthesis sets the final
+figures, and the outline joins the sign-off limits at RTL freeze.
+
+Slices and macros
+-----------------
+
+Inside a partition the data flows north to south. Each slice is a column of one quarter of the
+partition's width. Its ingress, marker and merge logic is in the north part, its two macros are
+stacked at mid height with 2 um between them, and its packers and FIFOs are in the south part above
+the ``ser_data`` pins of its two lanes. Adjacent slices are mirrored. The macros of slices 0 and 1
+(and of 2 and 3) stand back to back at the border of the pair with 2 um between them. Slices 0 and 2
+place their macros in R0, with the pin edge (west) facing the slice's own logic, and slices 1 and 3
+in MY, with the pin edge facing east. The macro pins are all on M4 along that edge, with
+``rdata_out`` at the south end and the clocks and enables at the north end. Each macro keeps a 3 um
+halo on its pin edge and 1 um on the other edges.
+
+Pins
+----
+
+The partition has ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``,
+``ing_*``, ``cfg_*`` and ``sts_*`` on its north edge and ``ser_data``, ``serdes_clk`` and
+``serdes_rst_n`` on its south edge. The data pins are on M5. Each slot's ``ing_valid``, ``ing_port``,
+``ing_credit`` pair and ``ing_data`` stand above its slice, and each lane's ``ser_data`` below its half
+of the slice column. ``core_clk`` and ``core_rst_n`` are at the middle of the north edge, and
+``serdes_clk`` and ``serdes_rst_n`` at the middle of the south edge. The configuration, status and
+scan pins are on M3 in a row at the middle of the north edge, under the partition's register
+station. The integration notes give the pin order of both levels.
+
+Layers and power
+----------------
+
+Partitions route on M2 to M6, the top routes up to M7, and M8 and M9 carry only power. The partition
+grid has M1 and M2 rails on the cell rows, M5 straps across the rows and over the macros, and M6
+straps that are also the partition's supply pins. The macros have their supply on M4 stripes across
+the macro, and the M5 straps that pass over a macro land on them. The top drops M7 straps onto the
+partitions' M6 pins and feeds them from an M8 and M9 mesh, which a bump array supplies. The bumps are
+given to sign-off as the power sources.
+
+The static IR-drop limit of 3% per rail is split between the levels, because the drop from the bumps
+to a partition's pins adds to the drop inside the partition. The partition is allowed 1% (6.3 mV at
+the SS supply of 0.63 V) and the top 2% (12.6 mV). Each residue macro counts 1.2 mW. The logic's
+power comes from the activity of the workload run.
+
+Clock distribution
+==================
+
+``core_clk`` enters at the middle of the die's north edge and runs east and west along the north
+strip to each partition's clock pin at the middle of its north edge. The top's own registers in the
+north strip are balanced to the partition's clock latency taken from its timing view, which keeps
+the skew small on the ingress paths from the retiming registers into the partitions. ``serdes_clk``
+enters at the middle of the south edge and runs along the south strip to each partition's south clock
+pin.
+``ahb_hclk`` serves only the west region.
+
+Inside a partition the macros' ``wclk`` and ``rclk`` are taken from a point of the tree about 40 ps
+ahead of the flip-flops that launch their inputs. This covers the macros' 50 ps hold (55 ps with
+derate) with few delay cells, and it costs nothing on the read path, which gains the 40 ps. The
+macro input paths (``wen_in``, ``wdata_in``, ``raddr_in``, ``ren_in``) lose the 40 ps of setup
+budget. The ``raddr_in`` path, chosen by the read arbitration in the same cycle, keeps about 690 ps
+for logic and wire after clock-to-Q, uncertainty, the early clock and the derated setup.
+
+Clock nets are held to 60 ps transition by the SDC. Flip-flops and clock buffers are LVT, logic is
+RVT and LVT, and SLVT is used only where a path needs it, on at most 25% of the cells.
+
+Sizes and margins
+=================
+
+Throughput and the credit loop
+------------------------------
+
+One lane at 25.78125 Gb/s carries 22.917 bits per core cycle, which is 0.3472 blocks of 66 bits. A
+partition's eight lanes carry 2.778 blocks per core cycle (exactly 25/9), data and markers together.
+The peak is 4 blocks per core cycle, one per slot, and the partition accepts it.
+
+The credit issuer can issue one credit per line per cycle, well above the line rate of a 25G port
+(0.347), a 50G port (0.694 on one line) and a 100G port (1.389 on two lines). The credit loop runs from
+a residue read, through the registered drain output, the owed count and the credit register (at most 3
+cycles), through the encoder (E cycles from a credit pulse to the edge-1 sample of the block it pays
+for) and through the pipeline to the next readable word (5 cycles). The loop lasts ``8 + E`` core
+cycles. A port keeps its line rate when its credits cover the blocks in that loop plus one round that
+lets each lane's group complete, which gives an estimate of the encoder's allowed response time.
+
+.. list-table:: Encoder response that keeps the line rate (estimate)
+   :header-rows: 1
+   :widths: 16 16 16 22 30
+
+   * - Mode
+     - C
+     - N
+     - Blocks per cycle
+     - Largest E, core cycles
+   * - 25G
+     - 10
+     - 1
+     - 0.347
+     - 17
+   * - 50G
+     - 36
+     - 4
+     - 0.694
+     - 38
+   * - 100G
+     - 128
+     - 20
+     - 1.389
+     - 69
+
+The bench figure ``bench_blocks_per_cycle`` is the smallest, over the partitions, of the 66-bit blocks
+(data and markers) per core cycle carried by the words at ``ser_data`` that match the expected
+stream, over at least 4,000 core cycles of the sustained workload with all lanes at line rate. The
+bench's rounding of the two clock periods can move it by 0.002. ``bench_peak_blocks_per_cycle`` is the
+most blocks that one partition accepts in one core cycle. The limits are 2.77 and 4. Both figures come
+from the workload run (test=workload) and are given under Implementation results.
+
+Latency and first-bit offset
+----------------------------
+
+The pipeline latency is 7 core cycles from edge 1 to edge 8 (see Pipeline). For PTP the place of the
+block's first bit within its group on the line is fixed. A block merged with count ``c`` starts at
+bit ``c`` of the word that its merge completes, and that word is at map position ``k`` of its lane.
+Line bit ``j`` of a group carries bit ``floor(j/K)`` of the word at position ``j mod K``. The first
+bit is therefore line bit ``j = K * c + k`` of the group.
+
+.. list-table:: First-bit offset within the group
+   :header-rows: 1
+   :widths: 14 10 26 20 30
+
+   * - Mode
+     - K
+     - Offset ``j`` (line bits)
+     - Range
+     - FIFO entry
+   * - 25G
+     - 1
+     - ``c``
+     - 0 to 62
+     - 0
+   * - 50G
+     - 2
+     - ``2c + k``
+     - 0 to 125
+     - ``floor(j/64)``, 0 or 1
+   * - 100G
+     - 5
+     - ``5c + k``
+     - 0 to 314
+     - ``floor(j/64)``, 0 to 4
+
+``c`` is ``(2 * n) mod 64`` for the n-th block (markers included) merged into the VL since its port's
+activation, counting from 0. The offset follows from the VL's block count and the lane map. The
+block's first bit leaves the line ``j`` bit times after the group's first bit. The time from the FIFO
+write to the line depends on the FIFO level and the clock phases and is not part of this figure.
+
+Group-formation wait
+--------------------
+
+A block that does not complete its group waits for the group's other VLs, because its bits are
+interleaved with theirs on the line. The VLs of a port advance in step, one block per round, and a
+word index completes on all of them in the same round. The group is therefore complete when the lane's
+VL that comes last in the round receives its block. In 50G a local VL ``v`` is at round position
+``v``, and in 100G a local VL ``v`` of slice ``2k+h`` is at position ``2v + h``. The wait of a block is
+set by the distance ``d`` in round positions to the last VL of its lane. The group's first entry is
+written 7 cycles after edge 1 of that last block, and the waiting block adds the time between its own
+arrival and that block's. In 25G each block completes its group and ``d`` is 0.
+
+.. list-table:: Group-formation wait (d in blocks, times in core cycles)
+   :header-rows: 1
+   :widths: 12 28 12 16 16 16
+
+   * - Mode
+     - Lane map
+     - Largest d
+     - At line rate
+     - At peak rate
+     - Cycles per block at line rate
+   * - 25G
+     - any
+     - 0
+     - 0
+     - 0
+     - 2.88
+   * - 50G
+     - default ({m, m+2})
+     - 2
+     - 2.9
+     - 2
+     - 1.44
+   * - 50G
+     - worst ({0, 3})
+     - 3
+     - 4.3
+     - 3
+     - 1.44
+   * - 100G
+     - default ({m, m+2, ..., m+8})
+     - 16
+     - 11.5
+     - 8
+     - 0.72
+   * - 100G
+     - worst (local VLs 0 and 9 in one lane)
+     - 18
+     - 13.0
+     - 9
+     - 0.72
+
+With the default 100G map, VL 0 waits for VL 16, which is 16 blocks later in the port's order. At line
+rate the wait in whole cycles lies between the floor and the ceiling of the figure, depending on the
+encoder's pattern. At the peak rate the encoder sends one block per cycle in 50G and two in 100G.
+Any gap that the encoder leaves adds to the wait. A marker round has the same structure, with one
+marker per slice per cycle.
+
+Cells, flip-flops and area
+--------------------------
+
+The flip-flop count follows from the registers of each unit. The other cells are an estimate with an
+uncertainty of about 25%. Both are replaced by the first synthesis count.
+
+.. list-table:: Partition estimate (FIFO_DEPTH = D, pointer width w = ceil(log2(2D)))
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Unit
+     - Flip-flops
+     - At D = 4
+     - Other cells
+   * - ingress: slot and mode registers, steering register, credit lines and ports, VL sequencers
+     - 1,050
+     - 1,050
+     - 2,000
+   * - marker registers and BIP accumulators (4 slices)
+     - 4 x 151
+     - 604
+     - 1,000
+   * - merge units: partial words, four count copies, merge registers (4 slices)
+     - 4 x 984
+     - 3,936
+     - 4,400
+   * - residue control: pointers, counts, capture and drain (4 slices)
+     - 4 x 156
+     - 624
+     - 2,400
+   * - packers: two 320-bit group registers and state (8 lanes)
+     - 8 x 668
+     - 5,344
+     - 11,200
+   * - lane FIFOs: entries, pointers, synchronizers, read side (8 lanes)
+     - 512 D + 64 w + 384
+     - 2,624
+     - 2,000
+   * - status, reset synchronizers and reset tree
+     - 80
+     - 80
+     - 200
+   * - total
+     - 12,022 + 512 D + 64 w
+     - 14,262
+     - 23,200
+
+At D = 4 the partition has about 37,500 cells. Its area, with the 15% that the clock tree and repair
+add and the macros counted at their LEF size (8.36 x 28.0 um), is:
+
+.. list-table:: Partition area (estimate)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Basis
+     - um2
+   * - flip-flops
+     - 14,262 x 0.3645 (``SDFHx1``)
+     - 5,199
+   * - other cells
+     - 23,200 x 0.09
+     - 2,088
+   * - clock tree and repair
+     - +15%
+     - 1,093
+   * - eight macros
+     - 8 x 234.08
+     - 1,873
+   * - total at 100%
+     -
+     - 10,253
+   * - outline at 56%
+     -
+     - 18,309
+
+The packers' second group register adds 2,560 flip-flops and about 1,900 um2 of outline, and the
+utilization counts cells and macros together against the partition's core area. The top's own cells
+are estimated at about 12,000 (4,600 flip-flops, of which 2,176 are ingress retiming registers and
+about 2,160 are in the stations, and about 4,300 port buffers), which need about 4,700 um2 at 56%.
+The north strip alone offers about 5,800 um2.
+
+FIFO depth
+----------
+
+The depth must cover the round trip of one FIFO slot at the worst phase of the two clocks. The read
+side frees a slot with the upper half of its entry, one ``serdes_clk`` cycle after taking the lower
+half. The write side sees the freed slot after at most four core cycles (two synchronizer stages, up
+to one cycle of phase, the registered ready) and writes it. The read side sees the new entry after at
+most three ``serdes_clk`` cycles and takes it. Because a lane sends one entry per two ``serdes_clk``
+cycles (2.482 ns), a depth D keeps the line rate when::
+
+    D * 2 * Tserdes >= Tserdes + 4 * Tcore + 3 * Tserdes = 8.520 ns
+
+.. list-table:: FIFO depth
+   :header-rows: 1
+   :widths: 12 10 20 20 20 18
+
+   * - Depth
+     - w
+     - FIFO flip-flops per partition
+     - Partition flip-flops
+     - Margin at worst phase
+     - Cells from synthesis
+   * - 3
+     - 3
+     - 2,112
+     - 13,750
+     - -1.07 ns
+     - to be filled from the first synthesis run
+   * - 4
+     - 3
+     - 2,624
+     - 14,262
+     - +1.41 ns
+     - to be filled from the first synthesis run
+   * - 5
+     - 4
+     - 3,200
+     - 14,838
+     - +3.89 ns
+     - to be filled from the first synthesis run
+
+Depth 3 gives correct data but cannot keep the line rate, even at the average phase (7.455 ns against
+7.447 ns), and a lane would underflow. It would need a read side that takes a whole entry at once and
+an unregistered ready. Depth 4 is the smallest that holds, and depth 5 adds 2.5 ns of margin for 576
+flip-flops (about 430 um2 of outline). ``FIFO_DEPTH`` is set to 4 unless the first workload run
+shows underflow at that depth.
+
+Hold buffers and the B0 forecast
+--------------------------------
+
+Hold buffers stay under 8% of the cell area of each level, which is about 670 um2 in the partition
+and 210 um2 in the top with the present estimate. B0 raises the hold uncertainty from 5 to 10 ps and
+lowers the maximum signal transition from 110 to 85 ps, by an ECO on the routed A0 databases with the
+clock tree, macros, pins and power grid frozen. Each level may add or resize 4% of its instances and
+move 2% (about 1,500 and 750 in the partition and 480 and 240 in the top at the estimated counts),
+and the binding budget is the instance count, not free area.
+
+The 2,176 ingress paths from the top's retiming registers into the partitions look alike and would
+need fixing together, which is 272 endpoints per partition and more than the top's cap. A0 therefore
+repairs their hold with the B0 margin of 10 ps at FF, which costs little hold-buffer area.
+
+The B0 forecast is counted on each A0 database:
+
+* endpoints with hold slack below 5 ps at FF, since these fail when the uncertainty grows by 5 ps,
+* nets with a transition above 85 ps at SS,
+* one added or resized instance for each of them, and one moved instance for each added buffer.
+
+A0's repair margins are chosen so that the forecast stays under half of each cap (2% added or resized
+and 1% moved), and the A0 run record states the forecast of each level.
+
+Model checking
+==============
+
+The credit and marker protocol and the merge pipeline are checked with Murphi (``make model``) at the
+smallest sizes at which requests collide.
+
+* The credit model (``model/credit.m``) holds one port of one partition and its encoder, one core
+  edge per rule, with blocks and words scaled to 3 and 2 units. The port has a two-line, two-VL mode
+  with markers and a one-line mode without, and it is disabled and enabled again in either mode and
+  with either period while credits and blocks are in flight. The model checks that the outstanding
+  counts match the encoder's credits, credit conservation, the residue bound, that no data block
+  arrives in a marker round or past the end of a period, that nothing of an earlier configuration
+  reaches the port, and that the port keeps accepting. It leaves out BIP and marker contents, the
+  lane map, bank conflicts, FIFO levels, the resets and an encoder that sends without a credit, and
+  lets the lanes of a port drift at most two words apart.
+* The pipeline model (``model/pipeline.m``) follows the steering, marker, merge, residue and packer
+  stages cycle by cycle with their stated bypasses and the fresh-word read priority. It checks the
+  order and ownership of words, that no word is read at its write edge, and the first-bit offsets.
+
+Results: not yet run. The states explored, the run times, what each model's writer had to decide and
+any counterexample (each of which becomes a bench test) are to be filled from the first ``make model``
+run.
+
+Implementation results
+======================
+
+Not yet measured. The figures below are to be filled from the named runs, and each run has its
+record in the runs table.
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Target
+     - Result
+   * - partition cells, flip-flops, area
+     - estimate above
+     - to be filled from the first synthesis run
+   * - partition outline and utilization
+     - 56%
+     - to be filled from the first placement run
+   * - merge loop slack at SS
+     - above 0
+     - to be filled from the first placement run
+   * - ``bench_blocks_per_cycle``
+     - 2.77 or more
+     - to be filled from test=workload
+   * - ``bench_peak_blocks_per_cycle``
+     - 4
+     - to be filled from test=workload
+   * - latency per mode
+     - 7 core cycles, edge 1 to edge 8
+     - to be filled from test=latency
+   * - B0 forecast per level
+     - under half of each cap
+     - to be filled from the A0 placement and routing runs
