@@ -10,7 +10,7 @@ module lane_fifo #(
   input  logic [63:0] write_data,
   output logic        write_ready,
   output logic [31:0] ser_data,
-  output logic        underflow_toggle
+  output logic        underflow_event
 );
 
   localparam int COUNT = 2 * DEPTH;
@@ -81,6 +81,7 @@ module lane_fifo #(
   logic [WIDTH-1:0] read_gray_seen;
 
   logic [DEPTH-1:0][63:0] storage;
+  logic             underflow_toggle;
 
   // crossings into the core domain
   sync_cell #(
@@ -155,6 +156,29 @@ module lane_fifo #(
     write_position <= write_position_next;
     write_gray <= gray_encode(write_position_next);
   end
+
+  // underflow events
+  // The toggle clears when serdes_reset asserts, which would read as one more event. Its
+  // crossing is one stage longer than the handshake's, so the change lands while write_hold
+  // is already up and is dropped there.
+  logic underflow_seen;
+  logic underflow_delayed;
+  logic underflow_last;
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_underflow_sync (
+    .clk      (core_clk),
+    .data_in  (underflow_toggle),
+    .data_out (underflow_seen)
+  );
+
+  always_ff @(posedge core_clk) begin
+    underflow_delayed <= underflow_seen;
+    underflow_last <= underflow_delayed;
+  end
+
+  assign underflow_event = (underflow_delayed ^ underflow_last) & ~write_hold;
 
   // storage entries
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry

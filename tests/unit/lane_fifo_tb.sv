@@ -22,6 +22,7 @@ module lane_fifo_tb;
   logic [63:0] write_data;
   logic        write_ready;
   logic [31:0] ser_data;
+  logic        underflow_event;
   logic        underflow_toggle;
 
   lane_fifo #(
@@ -36,8 +37,10 @@ module lane_fifo_tb;
     .write_data       (write_data),
     .write_ready      (write_ready),
     .ser_data         (ser_data),
-    .underflow_toggle (underflow_toggle)
+    .underflow_event  (underflow_event)
   );
+
+  assign underflow_toggle = dut.underflow_toggle;
 
   // results
   int    errors;
@@ -227,6 +230,15 @@ module lane_fifo_tb;
       end else begin
         expected.push_back('{serial: offered, droppable: 1'b0});
       end
+    end
+  end
+
+  // underflow events in the core domain
+  longint core_events;
+
+  always @(posedge core_clk) begin
+    if (underflow_event) begin
+      core_events++;
     end
   end
 
@@ -623,6 +635,27 @@ module lane_fifo_tb;
     wait_idle();
     if (output_words - base != 5 || underflows != 2) begin
       fail($sformatf("after restart %0d words and %0d underflows", output_words - base, underflows));
+    end
+    core_cycles(10);
+    if (core_events != underflows) begin
+      fail($sformatf("%0d underflow events reached the core side, expected %0d", core_events, underflows));
+    end
+    end_section();
+
+    begin_section("serdes reset after an odd number of underflows");
+    base = underflows;
+    write_words(START_LEVEL);
+    wait_idle();
+    core_cycles(10);
+    if (underflow_toggle != 1'b1) begin
+      fail("underflow toggle not set before the reset");
+    end
+    base = core_events;
+    serdes_reset_pulse(3);
+    await_episode_end();
+    core_cycles(20);
+    if (core_events != base) begin
+      fail($sformatf("serdes reset alone gave %0d underflow events", core_events - base));
     end
     end_section();
 
