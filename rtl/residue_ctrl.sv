@@ -186,6 +186,7 @@ module residue_ctrl (
   logic       first_bank_read;
   logic       first_read;
   logic       second_read;
+  logic       second_bank_read;
   logic [1:0] lane_read;
   logic [1:0] lane_bank;
   logic [1:0] lane_urgent;
@@ -208,12 +209,15 @@ module residue_ctrl (
   assign first_read = any_urgent | lane_has[first_lane][0] | lane_has[first_lane][1];
   assign second_read = first_read ? lane_has[second_lane][~first_bank_read] : (lane_has[second_lane][0] | lane_has[second_lane][1]);
 
-  always_comb begin
-    lane_read[first_lane] = first_read;
-    lane_bank[first_lane] = first_bank_read;
-    lane_read[second_lane] = second_read;
-    lane_bank[second_lane] = first_read ? ~first_bank_read : ~lane_has[second_lane][0];
-  end
+  assign second_bank_read = first_read ? ~first_bank_read : ~lane_has[second_lane][0];
+
+  // lane order
+  // Each lane is written by an explicit select. Indexing by first_lane and then second_lane in
+  // one process reads as a loop through lane_read to the provers.
+  assign lane_read[0] = first_lane ? second_read : first_read;
+  assign lane_read[1] = first_lane ? first_read : second_read;
+  assign lane_bank[0] = first_lane ? second_bank_read : first_bank_read;
+  assign lane_bank[1] = first_lane ? first_bank_read : second_bank_read;
 
   assign lane_urgent[0] = any_urgent & ~urgent_lane;
   assign lane_urgent[1] = any_urgent & urgent_lane;
