@@ -5,8 +5,13 @@ Dispur-PCS design review
 The plan was reviewed against the requirements alone by working concrete cases through it: area and
 pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each row below is a fault that was shown with a failing case.
-The fix is the one now in the specification, and the last column names the test or run that fails
-on the fault.
+The fix is the one now in the specification, and the last column names the check that exists for it.
+
+The checks are the testbench runs, named by their plusarg (``+test=workload`` is the bench run of
+the design description, and the other runs use the same testbench with another ``+test``), the lane
+FIFO unit bench (``make test-unit``, depths 3, 4 and 5), the Murphi models (``make model``), the
+partition placement (``make place-partition``) and ``scripts/check_floorplan.tcl``, which checks a
+placed database against the floorplan and scan targets. A row without a check says so.
 
 Plan review
 ===========
@@ -29,8 +34,9 @@ Plan review
        both lanes have the same parity.
      - Bank ``(i + v) mod 2`` with the address unchanged, and a read of a word written at the previous
        edge goes first.
-     - test=workload (100G and 2x25G at line rate, no underflow), ``make model`` with
-       ``model/pipeline.m``
+     - ``+test=workload`` (every lane at line rate in 100G, 50G and 25G partitions, no underflow, at
+       least 2.77 blocks per core cycle in each partition), ``make model`` (pipeline model: bank
+       conflicts and the fresh word first)
    * - R2
      - serious
      - 100G, bit count 56, map position 4: the block's first bit is line bit 284 of its group, in the
@@ -38,7 +44,8 @@ Plan review
        is written near edge 15, beyond the limit of 9 cycles.
      - Latency ends at the write of the group's first entry. The first bit's offset in the group
        (``c``, ``2c+k``, ``5c+k``) is a fixed figure for PTP.
-     - test=latency, ``make model`` with ``model/pipeline.m`` (offsets)
+     - ``+test=latency`` (place of the first bit in its group checked on ``ser_data`` for at least
+       1,000 blocks), ``make model`` (pipeline model: latency of a block that completes its group)
    * - R3
      - serious
      - 100G at two blocks per cycle, default map: global VL 0 shares its group with VL 16, which
@@ -46,15 +53,15 @@ Plan review
        block whose bits are interleaved with bits not yet received.
      - The bound applies to the block that completes its group. The group-formation wait is given per
        mode and lane map.
-     - test=latency (reports both figures per mode)
+     - ``+test=latency`` (reports the latency and the group-formation wait per mode)
    * - R4
      - serious
      - Credits are earned on every 66 bits read, markers included, but markers never used a credit.
        Each marker period gives the encoder 4 credits too many in 50G (20 in 100G), and the residue
        of a 50G port (46 blocks) overflows after a few periods.
      - One credit is withheld for every marker inserted, and outstanding credits are counted per line.
-     - ``make model`` with ``model/credit.m`` (conservation), test=markers (many short periods, the
-       outstanding count returns to the initial credits)
+     - ``make model`` (credit model: conservation), ``+test=markers`` (periods of 0 to 3, the encoder
+       holds its initial credits again after every stop)
    * - R5
      - serious
      - A 50G port on slice 2 is disabled and the marker period rewritten while a 100G port runs on
@@ -62,17 +69,19 @@ Plan review
        end deskews wrongly, and the credit issuer and the inserter disagree about the marker round.
      - One round counter per port, shared by the issuer and the inserter, and the period latched per
        port at activation.
-     - test=markers and test=reconfig (period and another port changed mid-traffic, the running
-       port's markers checked against the reference model)
+     - ``+test=period`` (periods, a lane map and a neighbour's mode changed beside running ports, whose
+       periods and markers are checked against the reference model), ``+test=markers``
    * - R6
      - serious
      - SerDes reset alone with write pointer 6 and read pointer 4: the read pointer clears, the write
        side sees 6 entries in a 4-entry FIFO and overwrites unread entries. Core reset alone: the write
        pointer jumps from Gray 101 to 000, two bits at once, and the reader can catch a false value.
-     - Each side's reset reaches the other side. Both pointers are held at zero while either side is
-       in reset, and the lane restarts from the start threshold.
-     - test=core_reset and test=serdes_reset (reset in mid-traffic, no stale or repeated words),
-       ``make test-unit``
+     - Each side's reset reaches the other side as a four-phase request and acknowledge. Both sides
+       hold while either reset is seen, each pointer is zeroed while the other side is seen to hold,
+       and the lane restarts from the start threshold.
+     - ``+test=core_reset`` and ``+test=serdes_reset`` (resets in mid-traffic and SerDes resets of one
+       to four cycles, no stale or repeated words, restart of every lane), ``make test-unit`` (resets
+       of each side)
    * - R7
      - serious
      - A running 50G port is disabled for a lane-map change with unused credits at the encoder and
@@ -81,7 +90,8 @@ Plan review
      - Outstanding credits are tracked. Blocks for a disabled port or without a credit are discarded
        and flagged. Activation grants the initial credits less those outstanding. The encoder resets
        with ``core_rst_n``.
-     - ``make model`` with ``model/credit.m`` (disable and enable), test=reconfig
+     - ``make model`` (credit model: disable and enable with blocks and credits in flight),
+       ``+test=reconfig`` (mode changes with and without blocks in flight, credits settle at the end)
    * - R8
      - serious
      - Core reset held for 10 us while the AHB runs: a status read waits 5,000 cycles with
@@ -89,15 +99,16 @@ Plan review
        first NONSEQ is lost in the slave's own reset synchronizer.
      - ``ahb_hresetn`` is used as the fabric delivers it and timed as an AHB input. An access that
        needs a core domain in reset, or that waits when its reset asserts, ends with a two-cycle ERROR.
-     - test=core_reset (AHB traffic during the reset), test=ahb_reset (access in the first cycle after
-       each reset), test=registers
+     - ``+test=core_reset`` (an access in flight when the reset asserts, accesses during the reset,
+       an access in the first cycle after it), ``+test=ahb_reset`` (reads of partition 7 abandoned
+       after 0 to 13 wait cycles, an access in the cycle the reset ends), ``+test=registers``
    * - R9
      - serious
      - Depth 3 counts modulo 6 in binary-reflected Gray code, whose wrap from 111 to 000 changes three
        bits. A synchronizer can then report 4 entries in a 3-entry FIFO. Depth 5 has the same fault.
      - Pointers use a cyclic Gray code of length twice the depth and are compared in binary.
-     - ``make test-unit`` at depths 3, 4 and 5 (each synchronized pointer value is one that the writer
-       held)
+     - ``make test-unit`` at depths 3, 4 and 5 (every synchronized pointer value, with any mix of
+       the bits that change near the capture edge, is one that the other side held)
    * - R10
      - serious
      - B0 may add or resize 4% of the instances, 1,120 in a partition and 560 in the top at the planned
@@ -105,33 +116,36 @@ Plan review
        nearly equal hold slack. If A0 leaves them within 5 ps, B0 must change about 2,176 instances.
      - These paths get at least 10 ps of hold slack at FF in A0. A0's margins keep B0's forecast
        under half of each cap, and the A0 run record states the forecast.
-     - the A0 placement and routing run record in runs/ (B0 forecast per level), the B0 run's change
-       counts
+     - No check yet. The A0 routing run must report the forecast of each level (specification,
+       section Implementation results).
    * - R11
      - serious
      - The floorplan stacks 2.5 + 124 + 5.5 = 132 um on a 130 um die, and 28,000 cells at depth 5 need
        14,100 um2 per partition, not 13,600.
      - The die height counts both strips, and the partition outline follows from the cell area at 56%.
-     - ``scripts/check_floorplan.tcl`` (outline, utilization, strips, channels)
+     - ``scripts/check_floorplan.tcl`` (die aspect, outline, utilization, strips and channels)
    * - R12
      - minor
      - The merge loop budget assumed 45 ps clock-to-Q. ASAP7 scan flip-flops give 70 to 85 ps at SS,
        and the shifter's select fan-out needs two buffer stages. Timed from the tables, the loop has
        about +50 ps in LVT and misses by about 170 ps in RVT.
-     - Loop built in LVT, count registers duplicated, budget restated.
-     - placement run record in runs/ (loop slack at SS)
+     - Loop built in LVT, count registers duplicated, the partial word ORed in after the merge
+       register, budget restated.
+     - ``make place-partition`` (setup summary of the placed partition at SS). No check isolates the
+       merge loop.
    * - R13
      - minor
      - Both stages of a reset synchronizer need an asynchronous clear, which no ASAP7 scan flip-flop
        has.
      - Both stages are non-scan, and ``test_mode`` forces the synchronizer's output.
-     - scan shift simulation through every chain, ``scripts/check_floorplan.tcl`` (chains)
+     - ``scripts/check_floorplan.tcl`` (plain flip-flops only in synchronizers, every chain traced from
+       ``scan_in`` to ``scan_out``). No check covers ``test_mode``.
    * - R14
      - minor
      - ``serdes_clk`` and ``serdes_rst_n`` were listed on both the north and the south edge of the
        partition.
      - South edge only.
-     - ``scripts/check_floorplan.tcl`` (pin sides)
+     - ``scripts/check_floorplan.tcl`` (pin edges and layers)
 
 Review of later changes
 =======================
@@ -152,37 +166,85 @@ The micro-architecture that followed the plan was reviewed in the same way.
      - A port changes from 100G to 25G. The encoder may still hold up to 64 credits on the line, where
        the 25G residue takes 10 blocks, and granting the initial credits less those outstanding cannot
        take any back. The VL overflows.
-     - Fixed. Activation waits until each line's outstanding credits fit the new mode's initial
-       credits (and, with markers, the port's total fits one marker period). The encoder spends the
-       surplus on blocks that are discarded.
-     - ``make model`` with ``model/credit.m`` (mode change), test=reconfig
+     - Fixed. ``credit_port`` activates a port only at an edge at which each of its lines is at or
+       below the new mode's initial credits and, with markers, the port's total is at or below
+       ``P * N``. Until then the encoder spends the surplus on blocks that are discarded.
+     - ``make model`` (credit model: mode changes, and a variant without the wait overflows),
+       ``+test=reconfig`` (100G to 4x25G, the 108 surplus credits are spent on discarded blocks before
+       the 25G ports activate)
    * - S2
      - serious
      - A 100G group is five FIFO writes on consecutive edges, which no accepted depth takes behind a
        running reader. The group waits for room, the lane reads no new group meanwhile, and the line
        runs dry.
-     - Fixed. Two group registers per lane in ping-pong, each entry written when the FIFO has room.
-     - test=workload (100G at line rate), test=latency, ``make model`` with ``model/pipeline.m``
+     - Fixed. ``lane_packer`` has two group registers used as a ping-pong pair. One fills from the
+       residue while the other writes one entry per cycle whenever the FIFO has room.
+     - ``+test=workload`` (100G at line rate, no underflow), ``+test=latency``, ``make model``
+       (pipeline model: a complete group waits for the other register)
    * - S3
      - serious
      - BIP as first defined left out the previous alignment marker. A marker's own parity is 0x08, so
        every marker after the first carried BIP3 bit 3 and BIP7 bit 3 wrong, and the far end counts a
        bit error on every VL in every period.
-     - Fixed. BIP covers the VL from and including the previous marker.
-     - test=markers (markers checked against the reference model)
+     - Fixed. ``marker_insert`` restarts a VL's accumulator from 0x08 after each marker and from zero
+       at activation. BIP then covers the VL from and including the previous marker.
+     - ``+test=markers`` and ``+test=period`` (markers checked against the reference model)
    * - S4
      - serious
      - After an AHB reset the core side can still finish the access that was abandoned and return its
        response. The first access after the reset takes that response as its own and is itself never
        performed.
-     - Fixed. The AHB reset is synchronized into the core side, which drops the abandoned response.
-       The first access waits until the abandoned transaction has drained.
-     - test=ahb_reset
+     - Fixed. ``reg_bus_master`` withdraws a request that drops while its access is on the bus, lets
+       the access drain and never acknowledges it. It also withdraws while it sees the AHB reset,
+       which reaches it from a register in the AHB domain through a reset synchronizer.
+       ``ahb_slave`` raises a new request only when it sees the acknowledge low.
+     - ``+test=ahb_reset`` (reads of partition 7 abandoned after 0 to 13 wait cycles, each followed
+       by a write and a read of partition 0 that must return the new value)
    * - S5
      - serious
      - During a SerDes reset the read pointer is held at zero, so the FIFO looks empty to the write
        side. The packer keeps draining the residue into entries that are lost, and credits keep
        flowing.
-     - Fixed. The FIFO reports full to the packer while either reset is seen, so the residue keeps its
-       words and the credits stop.
-     - test=serdes_reset, ``make test-unit``
+     - Fixed. The write side of ``lane_fifo`` reports full while it holds for either reset, and the
+       read pointer is zeroed only while the write side holds. The residue keeps its words and the
+       credits stop.
+     - ``+test=core_reset`` (no credit pulse while the SerDes side is held in reset),
+       ``+test=serdes_reset``, ``make test-unit`` (resets of each side)
+
+Faults found by model checking
+==============================
+
+The Murphi models found three more faults after the second review. The specification's section Model
+checking gives the traces and the decisions that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - A marker round falls due in the cycle in which the port is disabled and still emits its tokens.
+       After a one-cycle disable the old markers are merged into the re-enabled port.
+     - Fixed. ``ingress_steer`` emits tokens only while the port is active and enabled, and drops a
+       round that falls due as the port closes.
+     - ``make model`` (credit model). No testbench run disables a port for one cycle.
+   * - M2
+     - serious
+     - The issuer restarts its period count at zero at activation although the encoder still holds
+       credits. The encoder sends ``P * N + 1`` blocks in the first period, and one arrives in the
+       marker round.
+     - Fixed. ``credit_port`` starts the period count at the port's total outstanding count, and a
+       50G or 100G port activates only when that total is at or below ``P * N``.
+     - ``make model`` (credit model), ``+test=period`` (a running 50G port disabled and enabled again
+       with period 1, markers checked against the reference model)
+   * - M3
+     - minor
+     - The latency of 7 cycles with the residue empty and the FIFO not full fails when an earlier
+       lack of FIFO room leaves the lane's previous group in the other group register.
+     - The latency condition now requires the lane's previous group to be written into the FIFO.
+     - ``make model`` (pipeline model)

@@ -83,8 +83,9 @@ Clocks and resets
    * - ``ahb_hclk``
      - 500 MHz, the AHB fabric's clock.
    * - ``core_rst_n``
-     - Active low. Assertion and release may be asynchronous, since the block synchronizes them. The
-       encoder's credit counters must reset with the same signal.
+     - Active low, asserted for at least four core cycles. Assertion and release may be asynchronous,
+       since the block synchronizes them. ``ing_credit`` is 0 from the assertion on. The encoder's
+       credit counters must reset with the same signal.
    * - ``serdes_rst_n``
      - Active low. Assertion and release may be asynchronous.
    * - ``ahb_hresetn``
@@ -119,7 +120,9 @@ The encoder cluster drives the ingress slots and takes the credits. It must:
   period) stays inactive until the surplus is spent,
 * return a block soon enough after each credit to keep the line rate (the specification's section
   Throughput and the credit loop gives the allowed response per mode),
-* expect no credits during a marker round, since the markers take those gaps.
+* expect no credits during a marker round, since the markers take those gaps,
+* count every credit pulse on a line, including one that can appear in the cycle after a port's
+  enable bit has been cleared, because the block counts it as outstanding.
 
 Software obligations
 ====================
@@ -136,6 +139,8 @@ Software must:
   wait for the encoder to spend surplus credits,
 * clear ``DISCARD`` and ``UNDERFLOW`` bits by writing 1, and expect an ``UNDERFLOW`` bit on each lane
   of a port that was disabled while it ran,
+* allow for 6 (partition 0) to 15 (partition 7) AHB wait states on an access to a partition register
+  (the specification, section Register block),
 * reprogram the configuration after a core reset, during which accesses to the partition registers
   end with ERROR and ``TOP_STATUS[0]`` is set.
 

@@ -188,31 +188,33 @@ Partition ports
      - 8
      - ``core_clk``
      - north
-     - line ``2s+q``, one pulse per credit, registered
+     - line ``2s+q``, one pulse per credit, from the credit register gated by the core reset
+       synchronizer and 0 from the moment ``core_rst_n`` asserts
    * - ``cfg_mode``
      - in
      - 8
      - ``core_clk``
      - north
-     - ``[2s+1:2s]`` mode of slice ``s``
+     - ``[2s+1:2s]`` mode of slice ``s``, registered once before use
    * - ``cfg_enable``
      - in
      - 8
      - ``core_clk``
      - north
-     - enable per line
+     - enable per line, used as it arrives, and once cleared kept clear for at least two cycles
    * - ``cfg_marker_period``
      - in
      - 14
      - ``core_clk``
      - north
-     - marker period P
+     - marker period P, registered twice before use
    * - ``cfg_lane_map``
      - in
      - 160
      - ``core_clk``
      - north
-     - lane ``l`` position ``k`` at ``[20l+4k+3:20l+4k]``, a local VL of the lane's slice
+     - lane ``l`` position ``k`` at ``[20l+4k+3:20l+4k]``, a local VL of the lane's slice,
+       registered once before use
    * - ``cfg_clear_discard``, ``cfg_clear_underflow``
      - in
      - 8
@@ -236,7 +238,7 @@ Partition ports
      - 8
      - ``core_clk``
      - north
-     - port active, per line
+     - port active, per line (50G: both lines of the slice, 100G: lines ``4k`` and ``4k+2`` only)
    * - ``ser_data``
      - out
      - 256
@@ -267,13 +269,19 @@ ignored. A block belongs to one credit line.
      - ``2s`` (``4k`` for slot ``2k`` and ``4k+2`` for slot ``2k+1`` in 100G)
 
 Each cycle with ``ing_credit[line]`` high gives one credit on that line. A credit pulse seen after
-edge ``n`` can pay for a block sampled at edge ``n+1`` or later. Credits are issued only to active
-ports, at most one per line per cycle. The encoder's credit counters reset with ``core_rst_n``.
+edge ``n`` can pay for a block sampled at edge ``n+1`` or later. Credits are issued at most one per
+line per cycle, and only by an active port. A port's first pulse follows the second edge after its
+activation. The cycle in which a port's enable bit is cleared can still issue one credit, whose pulse
+appears in the first cycle after the port became inactive, and the encoder counts it like any other.
+No credit is issued during a marker round. The encoder's credit counters reset with ``core_rst_n``,
+and ``ing_credit`` is 0 while ``core_rst_n`` is asserted.
 
 A block is accepted when its port is active and its line has a credit outstanding (issued and not
-yet used). A block that arrives while its line has a credit outstanding uses the credit, whether it is
-accepted or not. A block is discarded, and sets ``DISCARD`` for its line, when its port is not active
-or its line has no credit outstanding. A discarded block leaves no trace on ``ser_data``.
+yet used). A block that arrives while its line has a credit outstanding uses the credit, whether it
+is accepted or not. A block is discarded, and sets ``DISCARD`` for its line, when its port is not
+active or its line has no credit outstanding. A discarded block leaves no trace on ``ser_data``. A
+port remains active until the core edge after its enable bit is cleared. A block accepted in that
+last cycle is dropped later, also without a trace on ``ser_data``, and does not set ``DISCARD``.
 
 An accepted block appears on the lanes of its port, in the order of acceptance per port, with the
 markers that the specification's section Alignment markers adds. In 100G the lower slot's block of a
@@ -351,7 +359,8 @@ Registers are 32 bits wide and word addressed. Partition ``p`` (0 to 7) has its 
      - 0x86420 (m even), 0x97531 (m odd)
      - ``[4k+3:4k]`` local VL at position ``k`` (0 to 4) of lane ``m`` of the partition
 
-All other addresses read 0 and ignore writes, with an OKAY response. Writes to read-only registers
+All other addresses read 0 and ignore writes, with an OKAY response, including the unused offsets of
+the partition blocks (block + 0x18, + 0x1C and + 0x40 to + 0xFC). Writes to read-only registers
 are ignored with OKAY. A write of 1 to a ``DISCARD`` or ``UNDERFLOW`` bit clears it, and a write of 0
 has no effect. ``MODE`` and ``LANE_MAP`` may only be changed while the ports of the slice (and of its
 pair in 100G) are disabled, and the lane map must be a permutation as the specification's section
@@ -362,13 +371,20 @@ AHB-Lite
 
 The slave takes an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
 ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a burst is handled as single accesses, and
-``ahb_haddr[1:0]`` is ignored. ``ahb_hwdata`` is taken in the data phase. ``ahb_hrdata`` is valid
-only in the cycle in which an OKAY read completes. ``ahb_hreadyout`` is high in and after the AHB
-reset. An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp``
-high, the second with both high.
+``ahb_haddr[1:0]`` is ignored. ``ahb_hwdata`` is taken in the data phase and must stay stable
+through its wait states, as AHB-Lite requires. ``ahb_hrdata`` is valid only in the cycle in which an
+OKAY read completes. ``ahb_hreadyout`` is high in and after the AHB reset. An ERROR response takes
+two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` high, the second with both high.
 
-The addresses 0x100 to 0x8FF (the partition blocks, unused offsets included) need the core domain.
-All other addresses are answered in the AHB domain.
+Only the mapped registers of the partition blocks (block + 0x00 to + 0x14 and + 0x20 to + 0x3C)
+need the core domain. All other addresses, the unused offsets of the partition blocks included, are
+answered in the AHB domain, also while the core domain is in reset.
+
+An access that needs the core domain has a number of wait states that grows with the partition,
+from 6 for partition 0 to 15 for partition 7 at the nominal clocks, and can be one more when a
+synchronizer resolves late. An access that starts within about two cycles of the completion of
+another such access waits one or two cycles more. The specification's section Register block gives
+the count per partition.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -383,8 +399,8 @@ All other addresses are answered in the AHB domain.
    * - address answered in the AHB domain
      - OKAY, no wait state
    * - address that needs the core domain, core domain out of reset
-     - OKAY after a number of wait states that depends on the partition and the clock phases (see the
-       specification, section Register block)
+     - OKAY after 6 (partition 0) to 15 (partition 7) wait states, depending on the partition and the
+       clock phases
    * - address that needs the core domain, ``TOP_STATUS[0]`` set
      - ERROR, no effect
    * - address that needs the core domain, core reset asserted while the access waits
@@ -443,11 +459,15 @@ Where requests meet
      - The port stays inactive (``ACTIVE`` clear) until the encoder has spent the surplus on discarded
        blocks, then becomes active.
    * - ``ENABLE`` cleared while the port runs
-     - The port is inactive from the next core edge. Its blocks in the pipeline and its residue are
-       dropped, its lanes send what their FIFOs hold and then underflow once.
+     - The port is inactive from the next core edge. A block accepted before that edge, its blocks in
+       the pipeline and its residue are dropped, and its lanes send what their FIFOs hold and then
+       underflow once. A credit issued in the last active cycle counts as outstanding.
+   * - a marker round due as ``ENABLE`` is cleared
+     - The round is dropped. No marker token is emitted for a port whose enable bit is clear.
    * - ``MARKER_PERIOD`` written while a port runs
      - No effect on the running port, which latched its period at activation. A port that activates
-       later latches the value present at its activation edge.
+       later latches the value that the partition registered two core cycles before its activation
+       edge, which includes every write completed before the write of ``ENABLE``.
    * - ``MODE`` or ``LANE_MAP`` written while a port of that slice (or pair) runs
      - Not allowed. The register takes the value. The data, credits and status of that slice (and its
        100G pair) are undefined until the next core reset. Other slices are not affected. A
@@ -459,6 +479,10 @@ Where requests meet
        reset clears it).
    * - two AHB accesses
      - Handled one after the other. The second's address phase waits while ``ahb_hreadyout`` is low.
+       If both need the core domain and the second follows closely, its request waits one or two
+       cycles until the first one's acknowledge is seen low.
+   * - an access to an unused offset of a partition block
+     - Answered in the AHB domain with 0 and OKAY without a wait state, also during a core reset.
 
 Resets at the ports
 ===================
@@ -473,13 +497,14 @@ No port accepts a transfer while the logic behind it is in reset.
      - While asserted
      - First cycle after
    * - ``core_rst_n``
-     - ``ing_credit`` is 0 from the fourth core edge after assertion at the latest, and earlier pulses
-       are ignored by the encoder, which is in reset too. Ingress blocks are ignored. ``ser_data``
-       lanes send zeros.
-       Accesses to 0x100 to 0x8FF end with ERROR. ``ID`` and ``TOP_STATUS`` (bit 0 set) answer OKAY.
-       All configuration returns to its reset values.
-     - An access to 0x100 to 0x8FF ends with ERROR, because ``TOP_STATUS[0]`` clears only two
-       ``ahb_hclk`` cycles after the core side has left reset. An ingress block is ignored or discarded
+     - ``ing_credit`` is 0 from the moment of assertion. Ingress blocks are ignored from the third core
+       edge after assertion at the latest. ``ser_data`` lanes send zeros. An access to a mapped
+       partition register that has not completed by the first ``ahb_hclk`` edge after assertion ends
+       with ERROR, as does every such access until after the release. ``ID``, ``TOP_STATUS`` (bit 0
+       set) and unmapped addresses answer OKAY. All configuration returns to its reset values. The
+       reset must last at least four core cycles.
+     - An access to a mapped partition register ends with ERROR, because ``TOP_STATUS[0]`` clears only
+       at the third ``ahb_hclk`` edge after the release. An ingress block is ignored or discarded
        (with ``DISCARD`` set), depending on the cycle in which the steering stage leaves reset. Either
        outcome is allowed, and it cannot be accepted since no credit exists. Credits start only after a
        port is enabled.
@@ -487,7 +512,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``ser_data`` is 0. Ingress accepts the blocks for credits already outstanding, and no new
        credits are issued because no words are read. AHB accesses are answered normally.
      - ``ser_data`` stays 0 until the lane's FIFO holds two entries again. The entries that were in the
-       FIFOs are lost, and the line resumes with the next entry written.
+       FIFOs are lost, with at most one more entry written as the reset arrived, and the line resumes
+       with the next entry written. ``UNDERFLOW`` is not set by the reset.
    * - ``ahb_hresetn``
      - No transfers (the fabric's master is in reset). ``ahb_hreadyout`` is high. Traffic and
        configuration continue. An access in flight is abandoned, and a write may or may not take

@@ -129,6 +129,17 @@ permutation of the port's VLs of the slice over the positions that the mode uses
 50G, five per lane in 100G). Any other map gives undefined data on the slice's lanes. A lane takes
 VLs of its own slice only.
 
+Configuration timing
+--------------------
+
+The partition registers most of its configuration inputs before use. The ingress registers
+``cfg_mode`` once and ``cfg_marker_period`` twice. Each slice registers its mode, the group size
+that follows from it and its lane map, which it decodes into a one-hot VL select per lane position.
+A new mode or lane map therefore takes effect one core cycle after it reaches the partition, and a
+new marker period two cycles after. ``cfg_enable`` is used as it arrives. A register station changes
+its outputs at most once per register access, and an access lasts much longer than these delays, so
+every write has taken effect by the time the AHB access that made it completes.
+
 Pipeline
 ========
 
@@ -160,7 +171,8 @@ Pipeline
    * - 5
      - partition
      - residue write
-     - macro write edge, ``wen_in`` and ``wdata_in`` from the merge register
+     - macro write edge, ``wen_in`` from the merge register, ``wdata_in`` from the merge register ORed
+       with the VL's partial word
    * - 6
      - partition
      - residue read
@@ -182,12 +194,20 @@ The partition's input ports feed logic that ends at the steering register. The p
 retiming register therefore crosses the partition boundary within one cycle.
 
 The latency is counted from edge 1 to the edge that writes the first FIFO entry of the packer group
-that holds the block's first bit. For a block that completes its group, while its VL holds no older
-residue word, the FIFO has room and no older entry of the lane is waiting, the latency is 7 core
-cycles (edge 1 to edge 8). In the numbering that counts the sampling cycle as cycle 1, this is cycle
-8, one below the limit of 9 cycles. It does not depend on traffic on other lanes, because a read of a
-word written at the previous edge has priority at its bank (see Residue memory). A block that does
-not complete its group waits for the group's other VLs (see Group-formation wait).
+that holds the block's first bit. It is 7 core cycles (edge 1 to edge 8) for a block whose merge
+completes the last missing word of that group, when three conditions hold:
+
+* the block's VL holds no older residue word,
+* the lane's previous group has been written into the FIFO, so that its group register is free when
+  the last word is captured at edge 7,
+* the FIFO has room at edge 8.
+
+In the numbering that counts the sampling cycle as cycle 1, this is cycle 8, one below the limit of
+9 cycles. The latency does not depend on traffic on other lanes, because a read of a word written at
+the previous edge has priority at its bank (see Residue memory). Note that a FIFO with room does not
+meet the second condition by itself. A 100G group is five entries, and a group that completes soon
+after its predecessor waits for the predecessor's last entries even when the FIFO never fills. A
+block that does not complete its group waits for the group's other VLs (see Group-formation wait).
 
 Shift-merge
 ===========
@@ -204,25 +224,35 @@ bit count ``c`` (0 to 62, stored as ``c/2`` in 5 bits). For a block ``B`` of VL 
 
 Markers are merged like any other block. A merge with ``c = 62`` writes two words.
 
-The loop that must close in one core cycle runs from the count through the 128-bit shifter and the
-OR into the merge register. It closes for four reasons.
+The merge register holds the shifted block (both 64-bit halves), the count ``c`` and the next count.
+A VL's state registers are written from the merge register one edge later. The loop that must close
+in one core cycle runs from the count through the 128-bit shifter into the merge register. It closes
+for four reasons.
 
-* The new partial word depends only on ``B`` and ``c``, because ``P`` has fewer than 64 bits and
-  enters only the OR that forms ``word0``. The count depends only on ``c``.
-* When the same VL is merged in consecutive cycles, the second merge takes its count from a copy
-  computed in the previous cycle (``c`` + 2, held in the merge register) and its partial word from
-  the merge register, not from the state registers, which are written one edge later. The choice is
-  one 2:1 multiplexer ahead of the shifter, and its select comes from two registered VL numbers.
+* The new partial word depends only on ``B`` and ``c``, and the count only on ``c``. ``P`` has fewer
+  than 64 bits and enters only ``word0``.
+* ``P`` is ORed into ``word0`` after the merge register, outside the loop, from the VL's state
+  register. When the same VL is merged in consecutive cycles, the first merge's remainder reaches
+  the state register at the edge that loads the second merge and is there in the cycle in which the
+  second merge leaves the merge register. No bypass of the partial word is needed. The state
+  register's partial word is never cleared. Its bits at and above the count are masked instead.
+* Only the count has a bypass. The second of two consecutive merges of one VL takes ``c + 2`` from
+  the merge register, where it was computed a cycle ahead, through one 2:1 multiplexer whose select
+  compares two registered VL numbers.
 * Because ``c`` is even and below 64, the shifter's levels for shifts by 1 and by 64 have constant
-  selects, and five of its seven levels remain.
-* The count is held in four copies per VL and in the merge register, each copy driving the selects
-  of 32 of the 128 shifter bits, which keeps buffer trees off the select nets.
+  selects, and five of its seven levels remain. The count is held in two copies per VL and in the
+  merge register, and each copy drives the selects of 64 of the 128 shifter bits, which keeps buffer
+  trees off the select nets.
 
-Timed from the SS Liberty tables with 100 ps of wire, scan flip-flops with 70 to 85 ps clock-to-Q
-and 27 ps uncertainty, the loop has an estimated slack of +50 ps in LVT and misses by about 170 ps in
-RVT. The merge unit is therefore built in LVT, with SLVT only where a path still needs it, and the
-merge unit of a slice is placed as one compact group. The measured slack is given under
-Implementation results.
+The OR moves a 10-way select of the state registers, the count mask and one OR level onto the path
+from the merge register to the macros' ``wdata_in``, which also loses the 40 ps of the macros'
+early clock (see Clock distribution).
+
+An estimate from the SS Liberty tables, made before the OR left the loop and with four count copies,
+assumed 100 ps of wire, scan flip-flops with 70 to 85 ps clock-to-Q and 27 ps uncertainty. It gave
+about +50 ps of slack in LVT and a miss of about 170 ps in RVT. The merge unit is therefore built in
+LVT, with SLVT only where a path still needs it, and the merge unit of a slice is placed as one
+compact group. The measured slack is given under Implementation results.
 
 Residue memory
 ==============
@@ -236,17 +266,21 @@ of VL ``v`` is in bank ``(i + v) mod 2`` at address ``6v + i/2`` (integer divisi
 The two words of a ``c = 62`` merge go to ring slots ``i`` and ``i+1``, which are in different banks,
 and are written at the same edge. A word written at edge ``n`` can be read at edge ``n+1`` at the
 earliest. A read and a write of one address at the same edge are undefined in the macro (the model
-returns X), and they do not occur because a word is read only after its write edge and a slot is
-written again only after its word has been read, as long as a VL holds at most eleven complete words
-(see Credit sizing). The RTL carries an immediate assertion that fires on a write into a slot whose
-word has not been read.
+returns X). They do not occur while the count plus the words written at an edge stays at or below 12
+(see Credit sizing), because the word count of a VL includes a slot that is read at an edge until
+after that edge, and a write never goes to a counted slot. The RTL carries an immediate assertion that fires when
+a VL's count plus the words written at an edge exceeds 12.
 
-Each bank has one read port and serves the two lanes of the slice. Per bank and edge, a read of a
-word written at the previous edge goes first. There is at most one such word per bank and edge,
-because a merge writes at most one word into each bank. Otherwise the two lanes take turns, and
-within a lane the lowest map position goes first. The fresh-word priority keeps a group that waits
-for its last word from being delayed by other traffic, which makes the latency independent of other
-lanes.
+Each bank has one read port and serves the two lanes of the slice. In every cycle each bank serves
+at most one read and each lane takes at most one. A word written at the previous edge that is the
+oldest word of its VL (fresh) is read first, in its bank and for its lane. There is at most one
+fresh word per slice and edge, because a merge writes into one VL and only its first word can be the
+oldest. Otherwise the lanes take turns. The lane in turn reads first, and when it has words in both
+banks it takes the bank that leaves the other lane a bank it can use. The other lane then reads from
+the remaining bank if it has a word there. The turn passes only in a cycle in which both lanes have a
+word to read and no word is fresh. Within a lane and bank the lowest map position goes first. The
+fresh-word priority keeps a group that waits for its last word from being delayed by other traffic,
+which makes the latency independent of other lanes.
 
 The bank depends on ``v`` as well as ``i`` because the VLs of a port advance in step. The ten VLs of
 a slice are five even and five odd, and for any word index each bank holds five of the ten words,
@@ -263,9 +297,11 @@ Packer
 Each lane has a packer with two group registers of 320 bits (five 64-bit word slots), used as a
 ping-pong pair. A group is the next word of each of the lane's K VLs, in map positions 0 to K-1.
 
-* The filling register requests the word of each position as soon as the VL has a complete word in
-  the residue. The words can arrive in any order. Every word read counts as a drain event for its
-  port.
+* The filling register requests every position that it has not yet been granted, and the residue
+  grants a request when the position's VL has a complete word. A lane is granted at most one word per
+  cycle, and the words can arrive in any order. A register may request again while its last entry is
+  written, because words are captured one edge after their grant. Every word read counts as a drain
+  event for its port.
 * A register whose K words have all been captured is complete. It writes its K entries into the FIFO
   in order, one per cycle whenever the FIFO has room, while the other register fills. It is free
   again after its last entry.
@@ -295,7 +331,8 @@ The pointers count modulo ``2 * DEPTH`` in a cyclic Gray code of that length, in
 changes per step, the wrap included (depth 3: 000, 001, 011, 010, 110, 100). Each pointer crosses to
 the other side through a two-stage ``sync_cell`` and is compared in binary after decoding. The write
 side registers its ready signal from the synchronized read pointer, and the packer writes at the
-next edge.
+next edge. Each entry is a 64-bit register with its own clock gate, which the write of that entry
+enables.
 
 The read side starts once the FIFO holds ``START_LEVEL = 2`` entries as seen through its
 synchronizer. It then sends one 32-bit word per ``serdes_clk`` cycle, bits ``[31:0]`` of an entry in
@@ -303,20 +340,37 @@ one cycle and ``[63:32]`` in the next, and advances its read pointer with the up
 is due and the FIFO is empty, the lane underflows. The word is zero, ``underflow_toggle`` changes, and
 the read side waits for ``START_LEVEL`` again. While stopped or waiting it sends zeros. Underflow
 events are spaced by at least the restart threshold, which lets the core side see each change of the
-toggle. The slice synchronizes the toggle and sets the sticky bit ``sts_underflow[l]`` on each change.
-A ``cfg_clear_underflow[l]`` pulse clears it, and an event in the same cycle wins. A reset of either
-domain alone must not set the bit.
+toggle. The write side synchronizes the toggle, passes it through one more register and turns each
+change into a one-cycle underflow event in the core domain. The slice sets the sticky bit
+``sts_underflow[l]`` on each event. A ``cfg_clear_underflow[l]`` pulse clears it, and an event in the
+same cycle wins. The event is suppressed while the write side holds for a reset (see below). A SerDes
+reset clears the toggle, which after an odd number of underflows would read as one more event. The
+toggle's crossing is one register longer than that of the reset request. This change therefore
+arrives while the write side already holds, and it is dropped. A reset of either domain alone therefore never
+sets the bit.
 
 When a port is disabled, its lanes send the entries already in their FIFOs, then underflow once
 (setting ``sts_underflow``) and send zeros.
 
-Each side's reset crosses into the other side as a four-phase request and acknowledge, so that a
-reset of any length reaches both sides. While either side is in reset as that side sees it, both
-pointers are held at zero and the write side reports full to the packer. A side clears its pointer
-only while it sees the other side holding, because the jump to zero changes several bits at once.
-The residue keeps its words, no drain happens and credits stop. Only the entries already in the FIFO
-are lost. When both resets have ended, the lane restarts from the start threshold. The line then
-resumes with the next entry that the packer writes, which need not start a group.
+Each side's reset becomes a request that the side keeps raised until the other side has
+acknowledged it, in four phases, so that a reset of any length reaches both sides:
+
+#. The side in reset raises its request.
+#. The other side, seeing the request, raises its acknowledge and clears its own pointer.
+#. The requesting side clears its pointer while it sees the acknowledge, and drops its request once
+   its own reset has ended and its pointer is zero.
+#. The other side drops its acknowledge when it no longer sees the request.
+
+Requests and acknowledges cross through two-stage ``sync_cell`` instances like the pointers. A side
+holds while its reset, its request or its acknowledge is set, and while it sees the other side's
+request or acknowledge. A side clears its pointer only while it sees the other side holding, because
+the jump to zero changes several bits at once. The pointers are therefore zeroed a few cycles after
+the reset rather than by it. While the write side holds it reports full to the packer. The residue
+then keeps its words, no drain happens and credits stop. While the read side holds it sends
+zeros. The entries in the FIFO are lost, and so is an entry that the packer writes at the edge at
+which the write side starts to hold, since the ready signal that allowed it was registered a cycle
+earlier. When both sides have left the hold, the lane restarts from the start threshold. The line
+then resumes with the next entry that the packer writes, which need not start a group.
 
 Credits
 =======
@@ -327,8 +381,8 @@ used one. A block uses a credit when it arrives on its line while the line's out
 above zero, whether it is accepted or not.
 
 A block arriving on slot ``s`` belongs to line ``2s + ing_port[s]`` in 25G and to line ``2s`` in all
-other settings. It is accepted when its port is active and the line's outstanding count is above
-zero. Otherwise it is discarded and sets the sticky bit ``sts_discard[line]``, which a
+other settings, reserved ones included, since ``ing_port`` is used only in 25G. A block is accepted
+when its port is active and the line's outstanding count is above zero. Otherwise it is discarded and sets the sticky bit ``sts_discard[line]``, which a
 ``cfg_clear_discard[line]`` pulse clears (an event in the same cycle wins).
 
 .. list-table:: Initial credits
@@ -355,85 +409,121 @@ zero. Otherwise it is discarded and sets the sticky bit ``sts_discard[line]``, w
 Activation
 ----------
 
-Setting a port's enable bit makes the port active once the outstanding count of each of its lines
-is at or below that line's initial credits and, in 50G and 100G, the port's total outstanding count
-is at or below ``P * N`` (P is the marker period, see Alignment markers). Until then the encoder
-spends its surplus credits on blocks that are discarded. At activation the port's state is cleared
-(VL pointer, round counter, BIP, merge state, residue pointers and packer groups), the marker period
-is latched from ``cfg_marker_period``, and the port is owed its initial credits less those still
-outstanding. The credit issuer issues nothing in the first active cycle. Clearing the enable bit
-makes the port inactive at the next core edge, and its blocks still in the pipeline are dropped.
+Setting a port's enable bit makes the port active at the first core edge at which the outstanding
+count of each of its lines is at or below that line's initial credits and, in 50G and 100G, the
+port's total outstanding count is at or below ``P * N`` (see Alignment markers). P is the marker
+period as the ingress sees it at that edge (see Configuration timing). Until then the encoder spends
+its surplus credits on blocks that are discarded.
+
+At the activation edge the port latches its constants, which are the 100G and marker flags, its
+initial credits C and ``P * N``, and its marker period. Its state is cleared (VL pointer, round
+counter, BIP, merge state, residue pointers, packer groups and the remainder of earned bits). In
+the first active cycle the owed count is set to C less the port's total outstanding count after the
+activation edge, which already reflects the blocks discarded at that edge, and the count of the
+period's data credits starts at that outstanding total. The credit issuer issues nothing in that
+cycle, and the first credit pulse of the port follows the second edge after activation.
+
+Clearing the enable bit makes the port inactive at the next core edge. Until that edge the port
+still accepts blocks, and it can issue one more credit, whose pulse appears in the first inactive
+cycle and counts as outstanding. From the merge register on, every stage passes a block only while
+the block's VL belongs to an active port, and the residue pointers, packer groups and earned bits of
+an inactive port are cleared. A block accepted in the last active cycle and every block still in the
+pipeline are therefore dropped, provided the enable bit stays clear for at least two core cycles.
+After a one-cycle gap a block accepted in the last active cycle reaches the merge register when the
+port is active again and joins its new traffic. The register stations always meet this, since each
+write of ``ENABLE`` is a separate register access.
 
 The first condition keeps the residue safe when a port changes to a mode with fewer credits (100G to
 25G leaves up to 64 credits at the encoder where 10 fit). The second keeps the credits that the
 encoder holds inside the first marker period, which matters only for short periods (P below 9 in 50G
-or below 7 in 100G) after a reconfiguration.
+or below 7 in 100G) after a reconfiguration. With P = 1 the encoder must spend its surplus down to 4
+credits (50G) or 20 (100G).
 
 Earning and withholding
 -----------------------
 
 An active port earns one credit per 66 bits that its packers read from the residue (64 bits per
-word, with the remainder kept), less one credit per marker inserted on one of its VLs. The
-owed count is signed and may go negative during a marker round. Owed credits are issued at most one
-per line per cycle. A 100G port with one credit to issue gives it to the line with fewer outstanding,
-the lower line on a tie, and with two or more it issues on both lines.
+word, with the remainder kept per port), less N credits per marker round (see Alignment markers).
+The slice registers the words read at each edge as its drain count at that edge. The port turns the
+count into earned credits at the next edge and adds them to the owed count at the edge after, and
+the issuer can issue from it in the following cycle. A word read at edge ``n`` can therefore come
+back as a credit pulse from edge ``n+3`` on. The owed count is signed and may go negative during a
+marker round. Owed credits are issued at most one per line per cycle. A 100G port with one credit to
+issue gives it to the line with fewer outstanding, the lower line on a tie, and with two or more it
+issues on both lines.
 
-For a port with initial credits C, the following sum is constant while the port is active, where the
-held bits are those of its blocks in the pipeline, its partial words and its residue::
+For a port with initial credits C, the following sum is constant while the port is active::
 
     66 * (owed + outstanding) + held bits + remainder = 66 * C
 
-The Murphi credit model checks this conservation, and a bench run over many short marker periods
-checks that the outstanding count returns to C.
+The held bits are those of the port's blocks in the pipeline, its partial words, its residue and its
+words read but not yet credited. The remainder is the part of 66 bits already read that has not yet
+made a credit. The Murphi credit model checks this conservation, and the testbench run
+``+test=markers`` checks over many short marker periods that the outstanding count returns to C.
 
 Credit sizing
 -------------
 
-The initial credits keep each VL of a port at eleven complete residue words or fewer. A ring slot is
-then not written while its word is unread. Because the owed count reaches ``-N`` at the end of a
-marker round at the lowest, the held bits of a port are at most ``66 * (C + N)``. A VL's share of that is ``66 * C / N`` plus its marker (66 bits, 50G and 100G only),
-plus its imbalance against the port's mean. A VL can be at most one block ahead of the mean in what
-it has received (round-robin distribution), and is allowed to be a number of words behind the mean in
-what it has had read. Eleven complete words and a partial word hold at most 767 bits.
+The ring of a VL holds 12 words. The credits must keep the words of a VL in the residue and in the
+merge register at or below 12 at every edge, counting a word that is read at an edge until after that
+edge, which is the condition that the residue assertion checks. The owed count reaches ``-N`` at the
+lowest, at the end of a marker round, and a port therefore holds at most ``C + N`` blocks. How they divide over
+its VLs depends on how evenly its lanes are read. The skew below is the number of words by which a VL
+on one lane of the port has been read ahead of a VL on another lane.
 
-.. list-table:: Held bits per VL against 767 bits
+The credit model found the largest word count of a VL for its scaled port by lowering the bound until
+the check failed. At skews of 0, 1 and 2 words the results fit::
+
+    words <= floor(66 * (C/N + m) / 64) + floor(skew / 2)
+
+where m is 1 with markers and 0 without. A VL holds its share of the credits and its marker, plus
+half the skew, because the credits that the leading lane earns are spread over all VLs. Read at full
+size, with the 100G share of 6.4 blocks rounded up to 7, this gives the bounds below. The formula is
+an extrapolation from three scaled points and is not proved.
+
+.. list-table:: Residue words per VL (extrapolated from the credit model)
    :header-rows: 1
-   :widths: 10 13 13 13 17 17 17
+   :widths: 12 18 10 26 34
 
    * - Mode
-     - ``66 * C / N``
-     - Marker
-     - Receive imbalance
-     - Drain imbalance allowed
-     - Total
-     - Margin
+     - ``C / N``
+     - m
+     - Words at skew 0
+     - Largest skew within 12 words
    * - 25G
-     - 660
+     - 10
      - 0
-     - 0
-     - 0 (one VL)
-     - 660
-     - 107
+     - 10
+     - none (one VL, one lane)
    * - 50G
-     - 594
-     - 66
-     - 49.5
-     - 48 (one word)
-     - 757.5
-     - 9.5
+     - 9
+     - 1
+     - 10
+     - 5
    * - 100G
-     - 422.4
-     - 66
-     - 62.7
-     - 182.4 (three words)
-     - 733.5
-     - 33.5
+     - 6.4, taken as 7
+     - 1
+     - 8
+     - 9
 
-The receive and drain terms are ``(N-1)/N`` times a block and a word. The 50G figure is the tightest.
-It assumes that the two lanes of a 50G port differ by at most one group in what they have read. They
-do, because both lanes are read at the line rate from a start that differs by less than one entry,
-and both buffer at most the same FIFO depth and two groups. A lane falls further behind only when its
-own VLs are empty, and then they are not at risk. The residue assertion is active in all bench runs.
+The credit rule alone does not bound the skew. The design keeps it small for the following reasons,
+which are an argument and not a proof.
+
+* Every lane is read at one entry per two ``serdes_clk`` cycles on the one SerDes word clock. Once
+  the lanes of a port run, the entries they have sent differ only by the difference of their starts.
+* The first groups of all lanes of a port complete in the port's first round, because the VLs of a
+  port advance in step. A round at line rate lasts about one group on the line, and the starts
+  differ by at most about that.
+* A lane reads from the residue ahead of its line by at most its buffering, which is the FIFO and two
+  group registers. A lane whose VLs hold words, which is the lane whose VLs are at risk, keeps that
+  buffering full except for the group that its filling register collects and the FIFO slots that its
+  synchronizer does not yet show as free (fewer than two entries).
+* A lane reads one word of each of its VLs per group. The skew therefore stays at about three words
+  or less in 50G and 100G, against 5 and 9.
+* A lane whose VLs run empty stops reading, and round-robin distribution keeps its VLs within one
+  block of the others. The skew then falls back.
+
+The residue assertion is active in every testbench run.
 
 Alignment markers
 =================
@@ -443,13 +533,17 @@ per VL, and P is the period latched at activation, 1 to 16383, where 0 behaves a
 16383) the port inserts one marker on each VL. With the reset value a VL carries one marker per
 16384 blocks.
 
-* The credit issuer counts the data credits of the period, including the whole initial
-  grant (those still outstanding at activation and those issued after it). When the count reaches
-  ``P * N`` it stops issuing.
-* The steering stage counts the data blocks accepted in the period. When the count reaches ``P * N``
-  it emits N marker tokens in VL pointer order, one per slice per cycle, which the marker stage turns
-  into marker blocks. A 50G round takes 4 cycles and a 100G round 10.
-* After the last token both counts restart and issuing resumes.
+* The credit issuer counts the data credits of the period. In the first period the count starts at
+  the port's total outstanding count at activation. The credits that the encoder still holds thus
+  count against it. When the count reaches ``P * N`` the issuer stops.
+* The steering stage counts the data blocks accepted in the period. When the count reaches
+  ``P * N``, it emits N marker tokens in VL pointer order in the following cycles, one per slice per
+  cycle, which the marker stage turns into marker blocks. A 50G round takes 4 cycles and a 100G round
+  10. Tokens are emitted only while the port is active and its enable bit is set, and a round that
+  falls due as the port closes is dropped.
+* At the edge that emits the round's last tokens, the round's N credits are withheld from the owed
+  count and both counts restart. Issuing resumes in the next cycle, which already sees the withheld
+  credits.
 
 No data block waits behind a marker, because all credits of the period have been used when the
 round starts, and no new credit is issued until it ends. The BIP accumulator of a VL holds the even
@@ -558,42 +652,114 @@ BIP3 bit ``k`` covers the block bits of IEEE 802.3 Table 82-4: bit 0 takes bits 
 Register block
 ==============
 
-The register block is an AHB-Lite slave at the west end of the top, a register bus in the core
-domain, and one register station per partition in the top's north strip. The register map and the
-AHB behaviour seen at the ports are in the interface specification, sections Register map and
-AHB-Lite.
+The register block is an AHB-Lite slave at the west end of the top, a register bus master in the
+core domain beside it, and one register station per partition in the top's north strip. The
+register map and the AHB behaviour seen at the ports are in the interface specification, sections
+Register map and AHB-Lite.
 
-An access to a partition register (addresses 0x100 to 0x8FF) crosses from ``ahb_hclk`` to
-``core_clk`` through a four-phase request and acknowledge handshake. The request and the acknowledge
-are levels, each through a ``sync_cell``, and the payload (address, write flag and write data on the
-way in, read data on the way back) is held stable from the request until the acknowledge is seen.
-The core-side master sends the access on the register bus, which runs east through the eight
-stations with one pipeline stage per station. Station ``p`` performs the access when it reaches it
-and returns the response westward, again one stage per station. ``ahb_hreadyout`` stays low until the
-response is back in the AHB domain. The wait is not fixed. For partition 7 it is estimated at about
-13 ``ahb_hclk`` cycles (two synchronizers, 16 station stages and the master), and an access that
-follows another at once waits about 5 cycles more while the handshake returns to idle.
+The slave answers ``ID``, ``TOP_STATUS`` and every unmapped address itself, with no wait state, the
+unused offsets of the partition blocks included. Only the mapped offsets of a partition block (0x00
+to 0x14 and 0x20 to 0x3C) need the core domain.
+
+Handshake
+---------
+
+An access that needs the core domain crosses from ``ahb_hclk`` to ``core_clk`` as a request and an
+acknowledge, both levels, each through a ``sync_cell``.
+
+* The slave latches the address and the write flag in the address phase and the write data in the
+  cycle in which it raises the request. It raises the request in the first data-phase cycle in which
+  it sees the acknowledge low, and holds the request high with the payload stable until it sees the
+  acknowledge high. It then completes the access and drops the request.
+* The master takes a request when it sees it high, its own acknowledge is low and it has no access on
+  the bus. It copies the payload, sends the access east, and raises the acknowledge when the
+  response returns, together with the read data, which it holds. It drops the acknowledge when it
+  sees the request low.
+* A request that drops while its access is on the bus, because of an ERROR or an AHB reset, is
+  withdrawn. The access still drains from the bus, but the master does not raise the acknowledge for
+  it, so its response can never complete a later access. The master withdraws in the same way while
+  it sees the AHB reset. A new request is taken only after the old access has drained, and it is then
+  performed once with its own response.
+
+The AHB reset reaches the master from a register that follows ``ahb_hresetn`` in the AHB domain,
+through a reset synchronizer in the core domain. The register is synchronized rather than the port,
+because the port's AHB input budget would leave too little of the core period to bound the crossing.
+
+Register bus
+------------
+
+The bus runs east through the eight stations. Each station registers the request and passes it on
+from that register. A request reaches station ``p`` ``p + 1`` core cycles after the master sends it. The addressed station performs the access in the next cycle and registers its response. Each
+station registers a response arriving from the east before merging it with its own, which keeps
+logic off the hop between stations and costs one cycle per station passed. A station's own response
+never meets one from the east, because only one access is on the bus at a time. From the master's bus
+request to its acknowledge, an access to partition ``p`` takes ``3p + 3`` core cycles.
 
 Each station holds its partition's configuration (``MODE``, ``ENABLE``, ``MARKER_PERIOD``,
-``LANE_MAP``), drives the ``cfg_`` inputs of its partition directly and reads its ``sts_`` outputs
-directly. A write of 1 to a ``DISCARD`` or ``UNDERFLOW`` bit makes a one-cycle pulse on the matching
-``cfg_clear_`` input.
+``LANE_MAP``), drives the ``cfg_`` inputs of its partition from those registers and reads its
+``sts_`` outputs directly. A write of 1 to a ``DISCARD`` or ``UNDERFLOW`` bit makes a one-cycle pulse
+on the matching ``cfg_clear_`` input.
+
+Access time
+-----------
+
+An access to partition ``p`` that does not follow another one closely has this number of wait
+states::
+
+    3 + ceil(((3p + 5) * Tcore + d) / Tahb)
+
+Here ``d`` (above 0, at most ``Tcore``) is the time from the ``ahb_hclk`` edge that raises the
+request to the next ``core_clk`` edge. The 3 AHB cycles are the first data-phase cycle,
+the second stage of the acknowledge synchronizer and the slave's output register. The ``3p + 5`` core
+cycles are the second stage of the request synchronizer, the master's bus register, ``3p + 2`` cycles
+on the bus and the master's acknowledge register. A synchronizer that resolves late adds one cycle
+of its clock. At the nominal clocks this gives:
+
+.. list-table:: AHB wait states of an access to a partition register
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - Partition
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Wait states
+     - 6
+     - 7
+     - 8 or 9
+     - 10
+     - 11
+     - 12 or 13
+     - 14
+     - 15
+
+Reads and writes take the same time. An access that starts within about two cycles of the previous
+one's completion waits one or two cycles more, until the slave sees the previous acknowledge low.
+
+Resets
+------
 
 The handshake survives a reset of either side as follows.
 
-* A flag in the AHB domain tells the slave when the core domain is in reset. It is set at once by
-  ``core_rst_n`` and released two ``ahb_hclk`` cycles after the core side of the handshake has left
-  its reset. An access that needs the core domain while the flag is set, or that was waiting when it
-  was set, ends with a two-cycle ERROR and drops its request.
-* After its own reset the core side takes a request only once it has seen the request low. A
-  request left over from before the reset is thus not performed.
-* The core side synchronizes ``ahb_hresetn``. While it sees the AHB reset it keeps its acknowledge
-  low, lets a transaction already on the bus finish and drops its response, and takes no request.
-  After the reset it treats the request level as new once the abandoned transaction has drained.
-* After ``ahb_hresetn`` rises the AHB side starts no core request for 5 ``ahb_hclk`` cycles, and not
-  before it sees the acknowledge low. The 5 cycles cover the core side's view of the reset (up to 3
-  core cycles) and the return of a dropped acknowledge (one core cycle and 3 ``ahb_hclk`` cycles).
-  The response of an abandoned access therefore cannot complete the next one.
+* A flag in the AHB domain (``TOP_STATUS`` bit 0) tells the slave when the core domain is in reset.
+  A reset synchronizer in the AHB domain takes ``core_rst_n``, and a register follows it. The flag
+  is therefore set at the first ``ahb_hclk`` edge after ``core_rst_n`` asserts and cleared at the third
+  edge after it is released. An access that needs the core domain while the flag is set, or that
+  waits when it is set, ends with a two-cycle ERROR and drops its request.
+* The core reset reaches the master and the stations through the top's reset synchronizer, a root
+  register, one register per half of the die and one per unit, within five core edges of its
+  release. This is
+  before a request raised after the flag clears can reach the master. The master withdraws in its
+  first cycle after the reset.
+* The AHB reset drops the request and returns the slave to idle with ``ahb_hreadyout`` high. The
+  master withdraws the access in flight. The first access after the reset is accepted in its address
+  phase and waits in its data phase until the master has drained the old access and the slave sees
+  the acknowledge low.
 
 Clocks and resets
 =================
@@ -635,9 +801,12 @@ two-stage ``reset_sync`` in each level that uses them. The top passes ``serdes_r
 ``core_rst_n`` to the partitions, and each partition synchronizes its own. Below each synchronizer a
 pipelined tree of reset registers (at most three stages, one register per unit) drives the
 synchronous ``reset`` input of each unit, because one net cannot reach 9,000 flip-flops in a core
-cycle. ``ahb_hresetn`` is used as the AHB fabric delivers it, synchronous to ``ahb_hclk`` and timed as
-an AHB input, and the AHB slave resets synchronously on it without a synchronizer. No register other
-than the reset synchronizer stages has an asynchronous reset.
+cycle. In the top the tree has one register per half of the die, so that no hop crosses more than
+half of it. ``ahb_hresetn`` is used as the AHB fabric delivers it, synchronous to ``ahb_hclk`` and
+timed as an AHB input, and the AHB slave resets synchronously on it without a synchronizer. A
+register that follows it in the AHB domain is synchronized into the core domain for the register
+bus master (see Register block). No register other than the reset synchronizer stages has an
+asynchronous reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -662,11 +831,16 @@ than the reset synchronizer stages has an asynchronous reset.
      - An access in flight is abandoned (a write may or may not take effect) and its response is
        not used. Configuration and traffic continue.
 
-No port accepts a transfer while the logic behind it is in reset. While the core reset is asserted
-``ing_credit`` is 0 and ingress blocks are ignored. The reset tree needs up to four core cycles to
-reach all units after ``core_rst_n`` falls. A credit pulse can still appear in that time, and the
-encoder ignores it because it is in reset itself. AHB accesses during the AHB reset are not possible,
-since the fabric's master is reset with it, and ``ahb_hreadyout`` is high in and after reset.
+No port accepts a transfer while the logic behind it is in reset. The reset tree takes up to three
+core edges to reach every unit after ``core_rst_n`` asserts. Each partition gates ``ing_credit`` with
+the output of its core reset synchronizer, and ``ing_credit`` is 0 from the moment ``core_rst_n``
+asserts. This is needed because a credit issued while the reset travels down the tree would be lost
+with the encoder's own reset. Ingress blocks
+are ignored once the reset has reached the retiming and steering registers. ``core_rst_n`` must stay
+asserted for at least four core cycles. After a shorter pulse the register bus master can leave its
+reset while it still sees the request of an access that waited at the reset, and a write can then
+take effect after the reset. AHB accesses during the AHB reset are not possible, since the fabric's
+master is reset with it, and ``ahb_hreadyout`` is high in and after reset.
 
 In the first cycle after each reset:
 
@@ -791,8 +965,8 @@ The peak is 4 blocks per core cycle, one per slot, and the partition accepts it.
 
 The credit issuer can issue one credit per line per cycle, well above the line rate of a 25G port
 (0.347), a 50G port (0.694 on one line) and a 100G port (1.389 on two lines). The credit loop runs from
-a residue read, through the registered drain output, the owed count and the credit register (at most 3
-cycles), through the encoder (E cycles from a credit pulse to the edge-1 sample of the block it pays
+a residue read, through the registered drain count, the earned and owed counts and the credit
+register (3 cycles, see Earning and withholding), through the encoder (E cycles from a credit pulse to the edge-1 sample of the block it pays
 for) and through the pipeline to the next readable word (5 cycles). The loop lasts ``8 + E`` core
 cycles. A port keeps its line rate when its credits cover the blocks in that loop plus one round that
 lets each lane's group complete, which gives an estimate of the encoder's allowed response time.
@@ -827,7 +1001,7 @@ The bench figure ``bench_blocks_per_cycle`` is the smallest, over the partitions
 stream, over at least 4,000 core cycles of the sustained workload with all lanes at line rate. The
 bench's rounding of the two clock periods can move it by 0.002. ``bench_peak_blocks_per_cycle`` is the
 most blocks that one partition accepts in one core cycle. The limits are 2.77 and 4. Both figures come
-from the workload run (test=workload) and are given under Implementation results.
+from the workload run (``+test=workload``) and are given under Implementation results.
 
 Latency and first-bit offset
 ----------------------------
@@ -1082,25 +1256,178 @@ and 1% moved), and the A0 run record states the forecast of each level.
 Model checking
 ==============
 
-The credit and marker protocol and the merge pipeline are checked with Murphi (``make model``) at the
-smallest sizes at which requests collide.
+The credit and marker protocol and the slice pipeline are checked with two Murphi models, which
+``make model`` builds and runs with Rumur on four threads. Both take one core clock edge per rule,
+at the smallest sizes at which requests collide. A block is 3 units and a residue word 2 (for 66 and
+64 bits), and a merge gives one or two words, as with ``c = 62``.
 
-* The credit model (``model/credit.m``) holds one port of one partition and its encoder, one core
-  edge per rule, with blocks and words scaled to 3 and 2 units. The port has a two-line, two-VL mode
-  with markers and a one-line mode without, and it is disabled and enabled again in either mode and
-  with either period while credits and blocks are in flight. The model checks that the outstanding
-  counts match the encoder's credits, credit conservation, the residue bound, that no data block
-  arrives in a marker round or past the end of a period, that nothing of an earlier configuration
-  reaches the port, and that the port keeps accepting. It leaves out BIP and marker contents, the
-  lane map, bank conflicts, FIFO levels, the resets and an encoder that sends without a credit, and
-  lets the lanes of a port drift at most two words apart.
-* The pipeline model (``model/pipeline.m``) follows the steering, marker, merge, residue and packer
-  stages cycle by cycle with their stated bypasses and the fresh-word read priority. It checks the
-  order and ownership of words, that no word is read at its write edge, and the first-bit offsets.
+Credit model
+------------
 
-Results: not yet run. The states explored, the run times, what each model's writer had to decide and
-any counterexample (each of which becomes a bench test) are to be filled from the first ``make model``
-run.
+The credit model (``model/credit.m``) holds one port and its encoder with the stage timing of the
+pipeline table: the credit register, the encoder, the retiming and steering registers (acceptance,
+discard, VL pointer, 100G crossbar, period count and marker tokens), the marker and merge registers,
+the residue write, the lane reads and the registered drain count. The port has two modes:
+
+* a 100G port cut to two VLs (one per slice and lane), with two credit lines of 3 credits each and
+  markers with a period P of 1 or 2,
+* a 25G port on line 0 (VL 0 of slice 0, lane 0) with 2 credits and no markers.
+
+One credit is earned per 3 units read, with the remainder kept. The register station writes at most
+once per cycle and up to five times in a run (enable, disable, enable, disable, enable), which reaches
+every mode change and both periods while blocks and credits are in flight. The encoder sends whenever
+it holds a credit and thereby also spends any surplus, and each lane reads whenever its VL has a word,
+with one lane at most two words ahead of the other.
+
+The model checks that the outstanding count of each line equals the encoder's credits plus the pulses
+and blocks in flight, so that no block arrives without a credit, and that credits are conserved while
+the port is active. It checks that no block, marker or drain count from before a disable reaches the
+re-enabled port, that no data block arrives in a marker round or past the end of a period, and that
+each VL stays within its word budget. It finds no deadlock, and a block can always again reach an
+open port. Cover points confirm that a 25G port waits for the encoder to spend a 100G port's surplus, that
+a 100G port waits for held credits to fit its first period, and that marker rounds occur.
+
+It leaves out BIP and marker contents, lane maps, bank conflicts and FIFO levels, the core and SerDes
+resets, an encoder that sends without a credit, the partition's other ports, and the 50G mode, which
+combines the 100G marker logic with the 25G line handling. It adds a drain count to the owed count at
+the edge after the read and issues from it at the next, one edge earlier than the RTL, which
+registers the earned count once more (see Earning and withholding). A later return can only lower
+the credits that the encoder holds. It lets one lane run at most two words ahead, which the section
+Credit sizing extends to full size.
+
+Pipeline model
+--------------
+
+The pipeline model (``model/pipeline.m``) holds one slice with four VLs and a ring of four words per
+VL. Word ``i`` of VL ``v`` is in bank ``(i + v) mod 2`` at address ``2v + i/2``, the scaled form of
+the residue layout. It has per-VL write and read pointers, counts and partial counts, the merge
+register, the residue write at the next edge, one read per bank and edge with the fresh word first,
+capture into the group register at the edge after the read, and two group registers per lane, which
+write one entry per edge when the FIFO has room. Three lane maps are checked in one run:
+
+* lanes {0, 2} and {1, 3}, the default map, in which a group's words share a bank, as in 100G,
+* lanes {0, 1} and {2, 3}, in which a group's words are in both banks,
+* two 25G ports, VL 0 on lane 0 and VL 1 on lane 1, with blocks for either in any order.
+
+In the first two maps the blocks arrive in round-robin VL order with any gaps. A block enters only
+when its VL has room for its words, which is the budget that the credit rule must guarantee (see
+Credit sizing).
+
+The model checks that a slot is never written while occupied, nor at the edge that reads it, and
+that every read finds the word it expects in the bank and at the address it computes. Words leave
+each VL in order, and each goes into its own lane's group. Pointers and counts agree, no deadlock
+is found, and both lanes can always complete groups again. For the latency it checks that a block
+whose first word is its group's last missing word, and finds its VL's residue empty, has the group's
+first FIFO entry written three edges after its residue write (edge 8), when the lane's previous group
+has been written into the FIFO and the FIFO has room at edge 8. Cover points confirm two lanes
+contesting a bank, a fresh word taking a bank that the other lane waits on, a complete group waiting
+for the other register, two-word merges and timed groups.
+
+It leaves out block contents and markers, the ingress and credit issuer, FIFO levels and the read
+side (FIFO room is chosen freely at every edge), resets and inactive lanes. Between reads that are not
+fresh it chooses the winning lane freely per bank and edge, it serves every bank that has a waiting
+word, and it can give one lane both banks at one edge. The RTL gives a lane at most one read per cycle
+and can leave a bank idle for a cycle, which the model does not contain. The fresh word takes its
+bank at once in both, which is what the latency result rests on, but the RTL's arbitration itself is
+not model checked. The ``+test=workload`` run checks its read rate. A first version of the model also
+kept FIFO levels and a lap bit per word and did not finish within the time limit. Both were cut, because a word from the wrong lap cannot be read without an earlier write over
+an occupied slot, which is checked.
+
+Results
+-------
+
+.. list-table:: Model checking results (``make model``)
+   :header-rows: 1
+   :widths: 16 14 18 22 30
+
+   * - Model
+     - Result
+     - States
+     - Rules fired
+     - Run time
+   * - credit
+     - no error
+     - 699,125
+     - 2,182,218
+     - 20 to 30 s
+   * - pipeline
+     - no error
+     - 1,028,956
+     - 7,141,360
+     - 170 to 240 s
+
+The run times vary with machine load. About half of the pipeline model's time is Rumur's liveness
+pass.
+
+Faults found
+------------
+
+The models found three faults, which the design now avoids. Each counterexample is written up with
+its trace and a replay on the partition among the repository's test cases. The testbench does not
+replay them yet.
+
+.. list-table:: Faults found by model checking
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Fix
+   * - Marker round at disable (credit model). A round that fell due in the cycle in which the port
+       was disabled still emitted its tokens. After a one-cycle disable the old markers were merged
+       into the re-enabled port.
+     - Tokens are emitted only while the port is active and enabled, and a round that falls due as
+       the port closes is dropped (see Alignment markers).
+   * - Credits held at activation (credit model). The issuer restarted its period count at zero
+       although the encoder still held credits, so the encoder could send ``P * N + 1`` blocks in the
+       first period, and one arrived in the marker round.
+     - The period count starts at the port's total outstanding count, and a 50G or 100G port
+       activates only when that total is at or below ``P * N`` (see Activation).
+   * - Latency condition (pipeline model). Seven cycles with the residue empty and the FIFO not full
+       fails when an earlier lack of FIFO room leaves the lane's previous group in the other group
+       register, because the complete group then waits for it.
+     - The latency needs the lane's previous group already written into the FIFO (see Pipeline). The
+       model proves it under that condition.
+
+Decisions
+---------
+
+Writing the models required choices that the RTL follows. Variants of the models, which are not part
+of ``make model``, showed that two of them are needed.
+
+* The owed count at activation is the initial credits less the outstanding count after the
+  activation edge's discards. Taken before the edge, it loses one credit for good when a held block
+  is discarded at the activation edge, and conservation fails.
+* A marker round's credits are withheld at the edge that emits its tokens, where the period counts
+  restart, and issuing resumes at the next edge. Withheld one edge later, at marker insertion, they
+  are missing from the owed count from which the issuer resumes. The issuer then over-issues by N per
+  round and the residue overflows.
+
+A third variant removed the activation wait of a port that changes from 100G to 25G. The 25G VL then
+receives the held 100G credits and its own and exceeds its budget, and with the wait the model
+passes. The other choices are these.
+
+* The merge register, the residue write, the lane reads and the drain credit use the port's active
+  state of their own cycle, and a port that goes inactive drops what is still in those stages. A
+  stage added later, for example in the spare edge 9, must carry the active state with it.
+* The model stops acceptance and issuing as soon as the enable bit clears. The RTL stops them one
+  edge later, when the port goes inactive, which is safe only while the enable bit stays clear for at
+  least two core cycles (see Activation).
+* A 100G port issues at most one credit per line per cycle. With one credit to issue it serves the
+  line with fewer outstanding, the lower line on a tie.
+* At activation the VL pointer, the period counts and the remainder start at zero, and the port is
+  active only when each line is at or below its initial credits and, with markers, the total at or
+  below ``P * N``.
+* The mode changes only while the port is disabled and has seen an edge since.
+* The word budget of a VL counts the residue and the merge register at every edge, including an edge
+  that both reads and writes the VL, and a slot being read counts until after its read edge.
+* A fresh word wins its bank, and any fair choice between lanes is safe otherwise.
+
+Sensitivity checks on further variants found no fault in the design. Without the fresh-word priority
+the latency fails at once. A credit rule that allows one word more than the ring gives a write over
+an occupied slot. A 25G port with one credit deadlocks, because its block leaves one partial unit in
+the merge state and two units of drain remainder, which never make a credit again. At full size a
+port can stall in this way only if ``66 * C <= 62 * N + 65``, that is with C at most 1 (25G), 4 (50G)
+or 19 (100G), far below 10, 36 and 128.
 
 Implementation results
 ======================
