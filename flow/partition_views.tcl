@@ -1,0 +1,22 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/kit.tcl
+set result_dir $::env(RESULT_DIR)
+set view_dir $result_dir/views
+set corner $::env(CORNER)
+file mkdir $view_dir
+
+# One corner a session: with several loaded, every view gets the slow clock to output.
+read_db $result_dir/$::env(VIEW_SOURCE)
+read_corner_libraries $corner
+
+# The views leave drivers and derates to the top, since write_timing_model would count the
+# clock port's driver into every arc.
+set ::block_views 1
+read_sdc $::env(SDC_FILE)
+set_kit_parasitics
+estimate_parasitics -placement
+
+write_timing_model -library_name pcs_partition_$corner $view_dir/pcs_partition_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/pcs_partition.lef
+}

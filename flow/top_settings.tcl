@@ -1,0 +1,35 @@
+# floorplan
+set design dispur_pcs
+set west_region 14.0
+set channel 2.0
+set south_strip 2.5
+set north_strip 5.5
+set partition_master pcs_partition
+set partition_count 8
+set tap_distance 25
+
+# Partition pins sit on the partition's own M3 and M5 tracks, so each partition is placed on a
+# multiple of 0.432 um, the common pitch of those tracks and of the site.
+set partition_grid 0.432
+set row_height 0.27
+
+# The retiming registers of each slot take the lowest rows of the north strip above their
+# slice, and the register stations and the bus the rows above them.
+set retime_rows 6
+
+# pins: data above or below their partition pin, clocks at the middle, AHB and test on the west
+set data_pin_layer M5
+set clock_pin_layer M7
+set west_pin_layer M4
+
+# power: M7 straps on the partitions' M6 pins, an M8 and M9 mesh, bumps on M9
+set bump_pitch 50.0
+set bump_size 16.0
+
+# scan
+set core_scan_chains {48 49 50}
+set ahb_scan_chains {51}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7

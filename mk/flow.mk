@@ -1,0 +1,185 @@
+FLOW_THREADS := $(shell t=$(THREADS); echo $$(( t < 8 ? t : 8 )))
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+REGFILE_LEF := $(PLATFORM)/lef/fakeregfile_64x64.lef
+REGFILE_LIB := $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+KIT_LIB := build/kit/lib
+
+PARTITION := build/pcs_partition
+TOP := build/dispur_pcs
+PARTITION_RTL ?= $(shell jq -r '.files[]' designs/pcs_partition.json)
+TOP_RTL ?= $(shell jq -r '.files[]' designs/dispur_pcs.json)
+
+# the views of each level, as the OpenROAD stages read them
+FLOW_ENV = KIT_LIB=$(KIT_LIB) THREADS=$(FLOW_THREADS)
+PARTITION_ENV = $(FLOW_ENV) RESULT_DIR=$(PARTITION) REPORT_DIR=$(PARTITION)/reports \
+	SDC_FILE=constraints/pcs_partition.func.sdc MACRO_LEFS="$(REGFILE_LEF)" \
+	MACRO_LIB_CORNERS="SS $(REGFILE_LIB) TT $(REGFILE_LIB) FF $(REGFILE_LIB)"
+TOP_ENV = $(FLOW_ENV) RESULT_DIR=$(TOP) REPORT_DIR=$(TOP)/reports \
+	SDC_FILE=constraints/dispur_pcs.func.sdc MACRO_LEFS="$(PARTITION)/views/pcs_partition.lef" \
+	MACRO_LIB_CORNERS="SS $(PARTITION)/views/pcs_partition_SS.lib TT $(PARTITION)/views/pcs_partition_TT.lib FF $(PARTITION)/views/pcs_partition_FF.lib"
+
+# A stage's hash file is rewritten only when the content of its inputs changes, so a stage
+# reruns on a changed input and never on a touched one.
+define content_hash
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run_stage,LOG,COMMAND): the command's output goes to its log, shown in part on failure
+define run_stage
+	@mkdir -p $(dir $(1))
+	@echo "$(notdir $(basename $(1))): $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(1) 2>&1; then echo "  done in $$(( $$(date +%s) - start )) s"; \
+	else tail -30 $(1); echo "  failed, see $(1)"; rm -f $@; exit 1; fi
+endef
+
+.PHONY: FORCE kit synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
+	early-partition check-floorplan-partition ci-flow synth-top place-top early-top check-floorplan-top
+
+# run-time copy of the kit's Liberty, uncompressed
+kit: $(KIT_LIB)/files.txt
+$(KIT_LIB)/files.txt:
+	@mkdir -p $(KIT_LIB)
+	@for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_{SS,TT,FF}_nldm_*.lib*; do \
+	    name=$$(basename $$file .gz); \
+	    case $$name in *_250407.lib) continue;; esac; \
+	    case $$file in *.gz) gunzip -c $$file > $(KIT_LIB)/$$name;; *) cp $$file $(KIT_LIB)/$$name;; esac; \
+	    echo $$name; \
+	done > $@.new && mv $@.new $@
+
+# partition: synthesis
+$(PARTITION)/synth.hash: FORCE
+	$(call content_hash,$(PARTITION_RTL) flow/synth.tcl)
+$(PARTITION)/synth.v: $(PARTITION)/synth.hash | $(KIT_LIB)/files.txt
+	$(call run_stage,$(PARTITION)/logs/1_synth.log,\
+	    env DESIGN=pcs_partition RESULT_DIR=$(PARTITION) KIT_LIB=$(KIT_LIB) MACRO_LIBS="$(REGFILE_LIB)" \
+	    BLACKBOXES="" PARAMETERS="" RTL_FILES="$(PARTITION_RTL)" yosys -c flow/synth.tcl)
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$|DFF|SDF" $(PARTITION)/synth_stat.txt | tail -4
+synth-partition: $(PARTITION)/synth.v
+
+# cells and flops per module, from a mapping that keeps the hierarchy
+synth-partition-modules: | $(KIT_LIB)/files.txt
+	$(call run_stage,$(PARTITION)/modules/synth.log,\
+	    env DESIGN=pcs_partition RESULT_DIR=$(PARTITION)/modules KIT_LIB=$(KIT_LIB) MACRO_LIBS="$(REGFILE_LIB)" \
+	    BLACKBOXES="" PARAMETERS="$(SYNTH_PARAMETERS)" RTL_FILES="$(PARTITION_RTL)" SYNTH_KEEP_HIERARCHY=1 \
+	    yosys -c flow/synth.tcl)
+	@python3 flow/cell_counts.py $(PARTITION)/modules/synth_stat.json | tee $(PARTITION)/modules/cells.txt
+
+# partition: floorplan, grid, placement
+PARTITION_FLOW_COMMON := flow/kit.tcl flow/partition_settings.tcl
+$(PARTITION)/floorplan.hash: FORCE $(PARTITION)/synth.v
+	$(call content_hash,$(PARTITION)/synth.v flow/partition_floorplan.tcl $(PARTITION_FLOW_COMMON))
+$(PARTITION)/2_floorplan.odb: $(PARTITION)/floorplan.hash
+	$(call run_stage,$(PARTITION)/logs/2_floorplan.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/partition_floorplan.tcl)
+	@grep "^outline" $(PARTITION)/logs/2_floorplan.log
+
+$(PARTITION)/pdn.hash: FORCE $(PARTITION)/2_floorplan.odb
+	$(call content_hash,$(PARTITION)/2_floorplan.odb flow/partition_pdn.tcl $(PARTITION_FLOW_COMMON))
+$(PARTITION)/3_pdn.odb: $(PARTITION)/pdn.hash
+	$(call run_stage,$(PARTITION)/logs/3_pdn.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/partition_pdn.tcl)
+floorplan-partition: $(PARTITION)/3_pdn.odb
+
+$(PARTITION)/global.hash: FORCE $(PARTITION)/3_pdn.odb
+	$(call content_hash,$(PARTITION)/3_pdn.odb flow/partition_global_place.tcl flow/scan.tcl \
+	    constraints/pcs_partition.func.sdc $(PARTITION_FLOW_COMMON))
+$(PARTITION)/4_1_global.odb: $(PARTITION)/global.hash
+	$(call run_stage,$(PARTITION)/logs/4_1_global.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/partition_global_place.tcl)
+global-place-partition: $(PARTITION)/4_1_global.odb
+
+$(PARTITION)/place.hash: FORCE $(PARTITION)/4_1_global.odb
+	$(call content_hash,$(PARTITION)/4_1_global.odb flow/partition_place.tcl flow/timing_report.tcl \
+	    flow/layout_image.py constraints/pcs_partition.func.sdc $(PARTITION_FLOW_COMMON))
+$(PARTITION)/4_2_place.odb: $(PARTITION)/place.hash
+	$(call run_stage,$(PARTITION)/logs/4_2_place.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/partition_place.tcl)
+	$(call run_stage,$(PARTITION)/logs/4_2_image.log,env MACRO_LEFS="$(REGFILE_LEF)" klayout -b -r flow/layout_image.py \
+	    -rd def_file=$(PARTITION)/4_2_place.def -rd png_file=$(PARTITION)/4_2_place.png -rd width=400)
+	@cat $(PARTITION)/reports/4_2_place.summary.txt
+place-partition: $(PARTITION)/4_2_place.odb
+
+# partition: checks
+early-partition: $(PARTITION)/4_2_place.odb
+	signoff run signoff/pcs_partition.toml --early $(PARTITION)/4_2_place.odb --out $(PARTITION)/early
+
+check-floorplan-partition: $(PARTITION)/4_2_place.odb
+	$(call run_stage,$(PARTITION)/logs/check_floorplan.log,env ODB_FILE=$(PARTITION)/4_2_place.odb \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	@tail -3 $(PARTITION)/logs/check_floorplan.log
+
+# The CI flow stops after a global placement without the timing loop, where the constraints,
+# taps, macros and supplies are all in place.
+$(PARTITION)/ci/global.hash: FORCE $(PARTITION)/3_pdn.odb
+	$(call content_hash,$(PARTITION)/3_pdn.odb flow/partition_global_place.tcl flow/scan.tcl \
+	    constraints/pcs_partition.func.sdc $(PARTITION_FLOW_COMMON))
+$(PARTITION)/ci/4_1_global.odb: $(PARTITION)/ci/global.hash
+	$(call run_stage,$(PARTITION)/logs/ci_4_1_global.log,env $(PARTITION_ENV) TIMING_DRIVEN=0 \
+	    openroad -no_init -no_splash -exit flow/partition_global_place.tcl)
+
+ci-flow: $(PARTITION)/ci/4_1_global.odb
+	signoff run signoff/pcs_partition.toml --early $(PARTITION)/ci/4_1_global.odb --out $(PARTITION)/ci/early
+	$(call run_stage,$(PARTITION)/logs/ci_check_floorplan.log,env ODB_FILE=$(PARTITION)/ci/4_1_global.odb \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	@tail -3 $(PARTITION)/logs/ci_check_floorplan.log
+
+# partition views for the top, one corner a session, from an SDC without drivers
+$(PARTITION)/views.hash: FORCE $(PARTITION)/4_2_place.odb
+	$(call content_hash,$(PARTITION)/4_2_place.odb flow/partition_views.tcl constraints/pcs_partition.func.sdc flow/kit.tcl)
+$(PARTITION)/views/pcs_partition.lef: $(PARTITION)/views.hash
+	@for corner in SS TT FF; do \
+	    $(MAKE) --no-print-directory partition-view CORNER=$$corner || exit 1; \
+	done
+partition-view:
+	$(call run_stage,$(PARTITION)/logs/views_$(CORNER).log,env $(PARTITION_ENV) CORNER=$(CORNER) VIEW_SOURCE=4_2_place.odb \
+	    openroad -no_init -no_splash -exit flow/partition_views.tcl)
+views-partition: $(PARTITION)/views/pcs_partition.lef
+
+# top: synthesis with the partition as a black box
+$(TOP)/synth.hash: FORCE
+	$(call content_hash,$(TOP_RTL) flow/synth.tcl)
+$(TOP)/synth.v: $(TOP)/synth.hash | $(KIT_LIB)/files.txt
+	$(call run_stage,$(TOP)/logs/1_synth.log,\
+	    env DESIGN=dispur_pcs RESULT_DIR=$(TOP) KIT_LIB=$(KIT_LIB) MACRO_LIBS="$(REGFILE_LIB)" \
+	    BLACKBOXES="pcs_partition" PARAMETERS="" RTL_FILES="$(TOP_RTL)" yosys -c flow/synth.tcl)
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$|DFF|SDF" $(TOP)/synth_stat.txt | tail -4
+synth-top: $(TOP)/synth.v
+
+# top: floorplan, grid, placement
+TOP_FLOW_COMMON := flow/kit.tcl flow/top_settings.tcl
+$(TOP)/floorplan.hash: FORCE $(TOP)/synth.v $(PARTITION)/views/pcs_partition.lef
+	$(call content_hash,$(TOP)/synth.v $(PARTITION)/views/pcs_partition.lef flow/top_floorplan.tcl $(TOP_FLOW_COMMON))
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.hash
+	$(call run_stage,$(TOP)/logs/2_floorplan.log,env $(TOP_ENV) openroad -no_init -no_splash -exit flow/top_floorplan.tcl)
+	@grep "^die" $(TOP)/logs/2_floorplan.log
+
+$(TOP)/pdn.hash: FORCE $(TOP)/2_floorplan.odb
+	$(call content_hash,$(TOP)/2_floorplan.odb flow/top_pdn.tcl flow/top_bumps.tcl $(TOP_FLOW_COMMON))
+$(TOP)/3_pdn.odb: $(TOP)/pdn.hash
+	$(call run_stage,$(TOP)/logs/3_pdn.log,env $(TOP_ENV) openroad -no_init -no_splash -exit flow/top_pdn.tcl)
+floorplan-top: $(TOP)/3_pdn.odb
+
+$(TOP)/global.hash: FORCE $(TOP)/3_pdn.odb
+	$(call content_hash,$(TOP)/3_pdn.odb $(PARTITION)/views/pcs_partition_SS.lib flow/top_global_place.tcl \
+	    flow/scan.tcl constraints/dispur_pcs.func.sdc $(TOP_FLOW_COMMON))
+$(TOP)/4_1_global.odb: $(TOP)/global.hash
+	$(call run_stage,$(TOP)/logs/4_1_global.log,env $(TOP_ENV) openroad -no_init -no_splash -exit flow/top_global_place.tcl)
+global-place-top: $(TOP)/4_1_global.odb
+
+$(TOP)/place.hash: FORCE $(TOP)/4_1_global.odb
+	$(call content_hash,$(TOP)/4_1_global.odb flow/top_place.tcl flow/timing_report.tcl \
+	    flow/layout_image.py constraints/dispur_pcs.func.sdc $(TOP_FLOW_COMMON))
+$(TOP)/4_2_place.odb: $(TOP)/place.hash
+	$(call run_stage,$(TOP)/logs/4_2_place.log,env $(TOP_ENV) openroad -no_init -no_splash -exit flow/top_place.tcl)
+	$(call run_stage,$(TOP)/logs/4_2_image.log,env MACRO_LEFS="$(PARTITION)/views/pcs_partition.lef" klayout -b -r flow/layout_image.py \
+	    -rd def_file=$(TOP)/4_2_place.def -rd png_file=$(TOP)/4_2_place.png -rd width=800)
+	@cat $(TOP)/reports/4_2_place.summary.txt
+place-top: $(TOP)/4_2_place.odb
+
+check-floorplan-top: $(TOP)/4_2_place.odb
+	$(call run_stage,$(TOP)/logs/check_floorplan.log,env ODB_FILE=$(TOP)/4_2_place.odb \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	@tail -3 $(TOP)/logs/check_floorplan.log
+
+# The top's early check runs on its netlist, so CI needs no partition layout for it.
+early-top: $(TOP)/synth.v
+	signoff run signoff/dispur_pcs.toml --early $(TOP)/synth.v --out $(TOP)/early

@@ -1,0 +1,66 @@
+include = "signoff/dispur_pcs.limits.toml"
+design = "designs/dispur_pcs.json"
+
+[files]
+synth = "build/dispur_pcs/synth.v"
+odb = "build/dispur_pcs/6_final.odb"
+gds = "build/dispur_pcs/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dispur_pcs.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dispur_pcs.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "pcs_partition"
+lef = "build/pcs_partition/views/pcs_partition.lef"
+gds = "build/pcs_partition/6_final.gds"
+lib = { slow = "build/pcs_partition/views/pcs_partition_SS.lib", typical = "build/pcs_partition/views/pcs_partition_TT.lib", fast = "build/pcs_partition/views/pcs_partition_FF.lib" }
+
+# scan ports are idle in functional mode
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.100]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones and are stitched into chains in placement; the RTL ties the top's scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "serdes_rst_n", "ahb_reset_registered_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through reset_sync; ahb_hresetn enters the core domain as an ahb_hclk register of it, through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "serdes_rst_n", "ahb_reset_registered_n"]
+modes = ["shift"]
+reason = "test_mode hands each reset to the tester through the synchronizer bypass"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_master.acknowledge"]
+reason = "request and acknowledge of the AHB to core handshake, each through sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_write", "u_ahb_slave.request_address", "u_ahb_slave.request_data", "u_master.response_data"]
+reason = "the access and its response are held stable while the handshake that qualifies them crosses"
