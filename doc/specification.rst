@@ -888,9 +888,13 @@ core-side master, the top's reset synchronizers and the test control. The channe
 partitions are 2 um wide, and the first partition starts at x = 14 um.
 
 The partition's size follows from its synthesized cell area (see Cells, flip-flops and area). Its
-height and width are chosen together so that the die stays near 7:1. With the present estimate the
-partition is 127 x 145 um and the die 1,046 x 153 um (6.8:1). The first synthesis sets the final
-figures, and the outline joins the sign-off limits at RTL freeze.
+height and width are chosen together so that the die stays near 7:1. With a partition of width ``w``
+and height ``h``, the channels, the west region and the two strips, a 7:1 die needs
+``8w + 30 = 7(h + 8)``, and ``w h`` is the core that the cells need at 56%. The floorplan script
+applies this rule to the synthesized area. From run P3 the partition is 149.040 x 166.590 um (609
+rows) and the die 1,223.856 x 174.690 um (7.01:1). The plan's 115 x 124 um partition held about half
+of the cells that the design has, and a 124 um row of eight would have made an 11:1 die. The outline
+joins the sign-off limits at RTL freeze.
 
 Slices and macros
 -----------------
@@ -1104,8 +1108,9 @@ marker per slice per cycle.
 Cells, flip-flops and area
 --------------------------
 
-The flip-flop count follows from the registers of each unit. The other cells are an estimate with an
-uncertainty of about 25%. Both are replaced by the first synthesis count.
+The flip-flop count follows from the registers of each unit. The other cells were first estimated
+with an uncertainty of about 25%. The table keeps that estimate because it shows where the cells are.
+The synthesized counts that replace it follow the two area tables.
 
 .. list-table:: Partition estimate (FIFO_DEPTH = D, pointer width w = ceil(log2(2D)))
    :header-rows: 1
@@ -1183,6 +1188,15 @@ are estimated at about 12,000 (4,600 flip-flops, of which 2,176 are ingress reti
 about 2,160 are in the stations, and about 4,300 port buffers), which need about 4,700 um2 at 56%.
 The north strip alone offers about 5,800 um2.
 
+The first synthesis (run P1) gave 2.4 times the plan's 28,000 cells, and the RTL that closed timing
+(md5 bb7b7b84, FIFO_DEPTH 4) gives 63,535 cells, 14,507 flip-flops and 8,840 um2 after mapping,
+within the 1.5 times 56,000 cells that the sign-off limits allow. The other cells are where the
+estimate was low: the ASAP7 library has no 2:1 multiplexer, so every select in the group registers,
+the shifter and the read arbitration maps to two or three cells. The planned size of the partition
+is therefore about 64,000 cells and 14,500 flip-flops. Nothing was removed or padded to approach the
+plan. After placement with scan flip-flops and repair the partition has 68,272 cells and 10,353 um2
+(run P4). The top has 13,387 cells of its own after synthesis.
+
 FIFO depth
 ----------
 
@@ -1210,25 +1224,29 @@ cycles (2.482 ns), a depth D keeps the line rate when::
      - 2,112
      - 13,750
      - -1.07 ns
-     - to be filled from the first synthesis run
+     - 62,574 (13,995 flip-flops)
    * - 4
      - 3
      - 2,624
      - 14,262
      - +1.41 ns
-     - to be filled from the first synthesis run
+     - 63,535 (14,507 flip-flops)
    * - 5
      - 4
      - 3,200
      - 14,838
      - +3.89 ns
-     - to be filled from the first synthesis run
+     - 65,826 (15,083 flip-flops)
 
 Depth 3 gives correct data but cannot keep the line rate, even at the average phase (7.455 ns against
 7.447 ns), and a lane would underflow. It would need a read side that takes a whole entry at once and
 an unregistered ready. Depth 4 is the smallest that holds, and depth 5 adds 2.5 ns of margin for 576
-flip-flops (about 430 um2 of outline). ``FIFO_DEPTH`` is set to 4 unless the first workload run
-shows underflow at that depth.
+flip-flops (about 430 um2 of outline). The cell counts come from one RTL (md5 bb7b7b84) mapped by
+the flow's synthesis. Depth 3 is the nearest to the plan's 28,000 cells, but every depth is more than
+twice the plan and a step of depth moves the count by only about 1,100 to 2,300 cells, so the size
+does not decide the depth. ``FIFO_DEPTH`` is 4, the smallest depth that keeps the line rate at the
+worst clock phase. The unit bench passes at depths 3, 4 and 5 only because simulated synchronizers
+never resolve late. The workload run shows no underflow at depth 4.
 
 Hold buffers and the B0 forecast
 --------------------------------
@@ -1432,34 +1450,46 @@ or 19 (100G), far below 10, 36 and 128.
 Implementation results
 ======================
 
-Not yet measured. The figures below are to be filled from the named runs, and each run has its
-record in the runs table.
+The figures below come from the named runs, whose records are in the runs table (P runs place the
+partition, T runs the top). The bench figures come from the testbench on the RTL of the same md5.
 
 .. list-table:: Results
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 22 44
 
    * - Figure
      - Target
      - Result
-   * - partition cells, flip-flops, area
-     - estimate above
-     - to be filled from the first synthesis run
-   * - partition outline and utilization
-     - 56%
-     - to be filled from the first placement run
+   * - partition cells, flip-flops, area after synthesis
+     - plan 28,000 cells
+     - 63,535 cells, 14,507 flip-flops, 8,840 um2 (RTL md5 bb7b7b84)
+   * - partition after placement
+     - 56% at the end
+     - 68,272 cells, 10,353 um2, 51.0% of 149.040 x 166.590 um (run P4)
+   * - core_clk setup WNS after placement, partition and top
+     - -44 ps or better
+     - -1.6 ps and +85.2 ps (runs P4 and T3)
    * - merge loop slack at SS
      - above 0
-     - to be filled from the first placement run
+     - above +12.1 ps, outside the ten worst endpoints (run P4)
+   * - SLVT share of cells
+     - 25% at most
+     - 0.04% partition, 0.4% top (runs P4 and T3)
    * - ``bench_blocks_per_cycle``
      - 2.77 or more
-     - to be filled from test=workload
+     - 2.7776 (test=workload)
    * - ``bench_peak_blocks_per_cycle``
      - 4
-     - to be filled from test=workload
-   * - latency per mode
-     - 7 core cycles, edge 1 to edge 8
-     - to be filled from test=latency
+     - 4 (test=workload)
+   * - latency, ingress edge to the first ``ser_data`` bit of the group
+     - FIFO write at edge 8
+     - 9.6 to 11.5 ns at the ports, with the FIFO write at edge 8 in every mode (test=latency)
+   * - group-formation wait at line rate
+     - as derived above
+     - 0, 3 and 9 core cycles in 25G, 50G and 100G (test=latency)
    * - B0 forecast per level
      - under half of each cap
-     - to be filled from the A0 placement and routing runs
+     - not measured, it needs the routed databases
+
+Hold, transition, routing overflow, DRC, LVS and IR drop need the clock tree and routing, which no
+run has reached yet.

@@ -1,0 +1,103 @@
+Runs
+====
+
+Each run that decided something has a record. WNS and TNS are core_clk setup at SS after detailed
+placement with ideal clocks; hold is the worst core_clk hold there. Overflow and DRC need global and
+detailed routing, which no run has reached yet (n/r).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Outline (um)
+     - Record
+   * - P1
+     - pcs_partition
+     - detailed placement
+     - -350.3
+     - -157.7
+     - -4.1
+     - n/r
+     - n/r
+     - 10,889
+     - 199.6 x 124.0
+     - p1_first_placement.rst
+   * - P2
+     - pcs_partition
+     - detailed placement
+     - -738.0
+     - -367.8
+     - -4.3
+     - n/r
+     - n/r
+     - 9,523
+     - 180.6 x 124.0
+     - p1_first_placement.rst
+   * - T1
+     - dispur_pcs
+     - detailed placement
+     - -2,881.2
+     - -868.2
+     - -4.7
+     - n/r
+     - n/r
+     - 3,005
+     - 1,476.1 x 132.0
+     - t1_top_first_placement.rst
+   * - P3
+     - pcs_partition
+     - detailed placement
+     - -136.1
+     - -56.1
+     - +2.2
+     - n/r
+     - n/r
+     - 10,650
+     - 149.0 x 166.6
+     - p3_outline.rst
+   * - T2
+     - dispur_pcs
+     - detailed placement
+     - +24.8
+     - 0
+     - -3.3
+     - n/r
+     - n/r
+     - 3,074
+     - 1,223.9 x 174.7
+     - t1_top_first_placement.rst
+   * - P4
+     - pcs_partition
+     - detailed placement
+     - -1.6
+     - -0.002
+     - +4.1
+     - n/r
+     - n/r
+     - 10,353
+     - 149.0 x 166.6
+     - p4_timing_closure.rst
+   * - T3
+     - dispur_pcs
+     - detailed placement
+     - +85.2
+     - 0
+     - -3.3
+     - n/r
+     - n/r
+     - 3,063
+     - 1,223.9 x 174.7
+     - p4_timing_closure.rst
+
+Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
+worst family ran from the 100G mode register through a combinational ``vl_active`` and
+``lane_active`` decode into the arbitration (45 levels, arrival 1,571 ps against 833 ps required).
+Both are now straight register outputs.
