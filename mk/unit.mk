@@ -1,14 +1,14 @@
 UNIT_DEPTHS ?= 3 4 5
 UNIT_SEED ?= 1
 UNIT_JOBS ?= 2
-UNIT_BUILD := build/rtl_top/unit
+UNIT_BUILD := build/unit
 UNIT_SOURCES := tests/unit/lane_fifo_tb.sv tests/unit/ICGx1_ASAP7_75t_L.sv rtl/lane_fifo.sv rtl/sync_cell.sv rtl/clock_gate.sv
 
 .PHONY: test-unit
 
 # every depth runs even when an earlier one fails, and the target fails if any did
 test-unit:
-	@status=0; \
+	@mkdir -p $(UNIT_BUILD); status=0; \
 	for depth in $(UNIT_DEPTHS); do \
 	  echo "lane_fifo unit test at DEPTH $$depth"; \
 	  verilator --binary --timing -j $(UNIT_JOBS) -Wno-ZERODLY -GDEPTH=$$depth \
