@@ -168,7 +168,8 @@ The micro-architecture that followed the plan was reviewed in the same way.
        take any back. The VL overflows.
      - Fixed. ``credit_port`` activates a port only at an edge at which each of its lines is at or
        below the new mode's initial credits and, with markers, the port's total is at or below
-       ``P * N``. Until then the encoder spends the surplus on blocks that are discarded.
+       ``P * N``. Until then the encoder spends every credit it holds for the port on blocks that are
+       discarded.
      - ``make model`` (credit model: mode changes, and a variant without the wait overflows),
        ``+test=reconfig`` (100G to 4x25G, the 108 surplus credits are spent on discarded blocks before
        the 25G ports activate)

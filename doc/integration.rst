@@ -115,9 +115,10 @@ The encoder cluster drives the ingress slots and takes the credits. It must:
   port 0 (line ``2s``) for a 50G slice and for both slots of a 100G pair,
 * in 100G, when it sends two blocks of a port in one cycle, put the earlier block of the stream on
   the lower slot of the pair,
-* spend the credits that it holds for a disabled port, for example on idle blocks, which are then
-  discarded, because a port that is re-enabled in a mode with fewer credits (or with a short marker
-  period) stays inactive until the surplus is spent,
+* spend every credit that it holds for a port that is not active (disabled, or enabled and waiting
+  to activate), for example on idle blocks, which are then discarded, because a port that is
+  re-enabled in a mode with fewer credits (or with a short marker period) stays inactive until
+  enough of them are spent,
 * return a block soon enough after each credit to keep the line rate (the specification's section
   Throughput and the credit loop gives the allowed response per mode),
 * expect no credits during a marker round, since the markers take those gaps,

@@ -412,8 +412,9 @@ Activation
 Setting a port's enable bit makes the port active at the first core edge at which the outstanding
 count of each of its lines is at or below that line's initial credits and, in 50G and 100G, the
 port's total outstanding count is at or below ``P * N`` (see Alignment markers). P is the marker
-period as the ingress sees it at that edge (see Configuration timing). Until then the encoder spends
-its surplus credits on blocks that are discarded.
+period as the ingress sees it at that edge (see Configuration timing). The encoder spends every
+credit that it holds for a port that is not active on blocks, which are discarded, so the counts
+fall until the port activates.
 
 At the activation edge the port latches its constants, which are the 100G and marker flags, its
 initial credits C and ``P * N``, and its marker period. Its state is cleared (VL pointer, round
