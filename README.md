@@ -56,9 +56,9 @@ routing, GDS and the full `signoff` runs are the next work. Figures below are fr
 
 The flow needs the tools installed on the ASAP7 design machine: Yosys with read_slang, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
-(`$FLOW_HOME/platforms/asap7`) and the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS at every level
-signs the design off. `make
-model` also needs Rumur (Debian package `rumur`). Nothing of the kit is copied into the repository.
+(`$FLOW_HOME/platforms/asap7`) and the `signoff` command, which is the project's sign-off. Only its
+SIGNOFF PASS at every level signs the design off. `make model` also needs Rumur (Debian package
+`rumur`). Nothing of the kit is copied into the repository.
 
 ## Commands
 
