@@ -34,6 +34,7 @@ routing, GDS and the full `signoff` runs are the next work. Figures below are fr
 | throughput | 2.77 blocks per core cycle or more | 2.7776 | test=workload |
 | peak blocks per cycle | 4 | 4 | test=workload |
 | mutants | 26 of 30 caught, 14 of 20 in control | partition passes; top 22 of 30, listed in `signoff/pending` | `make ci`, top bench run |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches (partition RTL, all nine runs) | `signoff run --only coverage` |
 | partition size | plan 28,000 cells | 63,535 cells after synthesis, 68,272 after placement; FIFO_DEPTH 4 | P4 |
 
 ## Repository
