@@ -1,7 +1,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/kit.tcl
 set result_dir $::env(RESULT_DIR)
-set view_dir $result_dir/views
+set view_dir $::env(VIEW_DIR)
 set corner $::env(CORNER)
 file mkdir $view_dir
 
@@ -12,9 +12,20 @@ read_corner_libraries $corner
 # The views leave drivers and derates to the top, since write_timing_model would count the
 # clock port's driver into every arc.
 set ::block_views 1
+if {$::env(VIEW_SPEF) ne ""} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 set_kit_parasitics
-estimate_parasitics -placement
+
+# A routed partition is timed on its extracted wires with the clocks propagated; a placed
+# one on estimates with ideal clocks.
+if {$::env(VIEW_SPEF) ne ""} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name pcs_partition_$corner $view_dir/pcs_partition_$corner.lib
 if {$corner eq "SS"} {

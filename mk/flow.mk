@@ -3,6 +3,8 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 REGFILE_LEF := $(PLATFORM)/lef/fakeregfile_64x64.lef
 REGFILE_LIB := $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 KIT_LIB := build/kit/lib
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 PARTITION := build/pcs_partition
 TOP := build/dispur_pcs
@@ -11,10 +13,10 @@ TOP_RTL ?= $(shell jq -r '.files[]' designs/dispur_pcs.json)
 
 # the views of each level, as the OpenROAD stages read them
 FLOW_ENV = KIT_LIB=$(KIT_LIB) THREADS=$(FLOW_THREADS)
-PARTITION_ENV = $(FLOW_ENV) RESULT_DIR=$(PARTITION) REPORT_DIR=$(PARTITION)/reports \
+PARTITION_ENV = $(FLOW_ENV) LEVEL=partition RESULT_DIR=$(PARTITION) REPORT_DIR=$(PARTITION)/reports \
 	SDC_FILE=constraints/pcs_partition.func.sdc MACRO_LEFS="$(REGFILE_LEF)" \
 	MACRO_LIB_CORNERS="SS $(REGFILE_LIB) TT $(REGFILE_LIB) FF $(REGFILE_LIB)"
-TOP_ENV = $(FLOW_ENV) RESULT_DIR=$(TOP) REPORT_DIR=$(TOP)/reports \
+TOP_ENV = $(FLOW_ENV) LEVEL=top RESULT_DIR=$(TOP) REPORT_DIR=$(TOP)/reports \
 	SDC_FILE=constraints/dispur_pcs.func.sdc MACRO_LEFS="$(PARTITION)/views/pcs_partition.lef" \
 	MACRO_LIB_CORNERS="SS $(PARTITION)/views/pcs_partition_SS.lib TT $(PARTITION)/views/pcs_partition_TT.lib FF $(PARTITION)/views/pcs_partition_FF.lib"
 
@@ -35,7 +37,7 @@ define run_stage
 	else tail -30 $(1); echo "  failed, see $(1)"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: FORCE kit synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
+.PHONY: FORCE kit power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
 	early-partition check-floorplan-partition ci-flow synth-top place-top early-top check-floorplan-top
 
 # run-time copy of the kit's Liberty, uncompressed
@@ -98,6 +100,42 @@ $(PARTITION)/4_2_place.odb: $(PARTITION)/place.hash
 	@cat $(PARTITION)/reports/4_2_place.summary.txt
 place-partition: $(PARTITION)/4_2_place.odb
 
+# partition: clock tree and repair at SS and FF
+PARTITION_LATE_COMMON := flow/kit.tcl flow/repair.tcl flow/timing_report.tcl constraints/pcs_partition.func.sdc
+$(PARTITION)/cts.hash: FORCE $(PARTITION)/4_2_place.odb
+	$(call content_hash,$(PARTITION)/4_2_place.odb flow/cts.tcl $(PARTITION_LATE_COMMON))
+$(PARTITION)/5_cts.odb: $(PARTITION)/cts.hash
+	$(call run_stage,$(PARTITION)/logs/5_cts.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/cts.tcl)
+	@cat $(PARTITION)/reports/5_cts.tree_final.txt $(PARTITION)/reports/5_cts.summary.txt
+cts-partition: $(PARTITION)/5_cts.odb
+
+# partition: global and detailed routing, filler, netlist, GDS
+$(PARTITION)/grt.hash: FORCE $(PARTITION)/5_cts.odb
+	$(call content_hash,$(PARTITION)/5_cts.odb flow/global_route.tcl $(PARTITION_LATE_COMMON))
+$(PARTITION)/5_1_grt.odb: $(PARTITION)/grt.hash
+	$(call run_stage,$(PARTITION)/logs/5_1_grt.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/global_route.tcl)
+	@cat $(PARTITION)/reports/5_1_grt.tree.txt $(PARTITION)/reports/5_1_grt.summary.txt
+global-route-partition: $(PARTITION)/5_1_grt.odb
+
+$(PARTITION)/route.hash: FORCE $(PARTITION)/5_1_grt.odb
+	$(call content_hash,$(PARTITION)/5_1_grt.odb flow/detail_route.tcl)
+$(PARTITION)/5_2_route.odb: $(PARTITION)/route.hash
+	$(call run_stage,$(PARTITION)/logs/5_2_route.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/detail_route.tcl)
+route-partition: $(PARTITION)/5_2_route.odb
+
+$(PARTITION)/final.hash: FORCE $(PARTITION)/5_2_route.odb
+	$(call content_hash,$(PARTITION)/5_2_route.odb flow/finish.tcl flow/gds.py flow/layout_image.py $(PARTITION_LATE_COMMON))
+$(PARTITION)/6_final.odb: $(PARTITION)/final.hash
+	$(call run_stage,$(PARTITION)/logs/6_final.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/finish.tcl)
+	$(call run_stage,$(PARTITION)/logs/6_gds.log,klayout -b -r flow/gds.py -rd design=pcs_partition \
+	    -rd def_file=$(PARTITION)/6_final.def -rd gds_file=$(PARTITION)/6_final.gds -rd allow_empty='fakeregfile_.*' \
+	    -rd lefs="$(CELL_LEFS) $(REGFILE_LEF)" -rd layouts="$(CELL_GDS)")
+	$(call run_stage,$(PARTITION)/logs/6_image.log,env MACRO_LEFS="$(REGFILE_LEF)" klayout -b -r flow/layout_image.py \
+	    -rd def_file=$(PARTITION)/6_final.def -rd png_file=$(PARTITION)/6_final.png -rd width=400)
+	@cat $(PARTITION)/reports/6_final.tree.txt $(PARTITION)/reports/6_final.summary.txt
+$(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb
+final-partition: $(PARTITION)/6_final.odb
+
 # partition: checks
 early-partition: $(PARTITION)/4_2_place.odb
 	signoff run signoff/pcs_partition.toml --early $(PARTITION)/4_2_place.odb --out $(PARTITION)/early
@@ -122,17 +160,32 @@ ci-flow: $(PARTITION)/ci/4_1_global.odb
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 	@tail -3 $(PARTITION)/logs/ci_check_floorplan.log
 
-# partition views for the top, one corner a session, from an SDC without drivers
+# partition views for the top, one corner a session, from an SDC without drivers: the placed
+# views serve the top's floorplan and placement, the routed ones its clock tree, routing and
+# sign-off
 $(PARTITION)/views.hash: FORCE $(PARTITION)/4_2_place.odb
 	$(call content_hash,$(PARTITION)/4_2_place.odb flow/partition_views.tcl constraints/pcs_partition.func.sdc flow/kit.tcl)
 $(PARTITION)/views/pcs_partition.lef: $(PARTITION)/views.hash
 	@for corner in SS TT FF; do \
-	    $(MAKE) --no-print-directory partition-view CORNER=$$corner || exit 1; \
+	    $(MAKE) --no-print-directory partition-view CORNER=$$corner VIEW_SOURCE=4_2_place.odb VIEW_SPEF= \
+	        VIEW_DIR=$(PARTITION)/views || exit 1; \
 	done
-partition-view:
-	$(call run_stage,$(PARTITION)/logs/views_$(CORNER).log,env $(PARTITION_ENV) CORNER=$(CORNER) VIEW_SOURCE=4_2_place.odb \
-	    openroad -no_init -no_splash -exit flow/partition_views.tcl)
 views-partition: $(PARTITION)/views/pcs_partition.lef
+
+$(PARTITION)/final_views.hash: FORCE $(PARTITION)/6_final.odb
+	$(call content_hash,$(PARTITION)/6_final.odb $(PARTITION)/6_final.spef flow/partition_views.tcl \
+	    constraints/pcs_partition.func.sdc flow/kit.tcl)
+$(PARTITION)/final_views/pcs_partition.lef: $(PARTITION)/final_views.hash
+	@for corner in SS TT FF; do \
+	    $(MAKE) --no-print-directory partition-view CORNER=$$corner VIEW_SOURCE=6_final.odb \
+	        VIEW_SPEF=$(PARTITION)/6_final.spef VIEW_DIR=$(PARTITION)/final_views || exit 1; \
+	done
+final-views-partition: $(PARTITION)/final_views/pcs_partition.lef
+
+partition-view:
+	$(call run_stage,$(PARTITION)/logs/views_$(notdir $(VIEW_DIR))_$(CORNER).log,env $(PARTITION_ENV) \
+	    CORNER=$(CORNER) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(VIEW_DIR) \
+	    openroad -no_init -no_splash -exit flow/partition_views.tcl)
 
 # top: synthesis with the partition as a black box
 $(TOP)/synth.hash: FORCE
@@ -174,6 +227,51 @@ $(TOP)/4_2_place.odb: $(TOP)/place.hash
 	    -rd def_file=$(TOP)/4_2_place.def -rd png_file=$(TOP)/4_2_place.png -rd width=800)
 	@cat $(TOP)/reports/4_2_place.summary.txt
 place-top: $(TOP)/4_2_place.odb
+
+# The bump array's feed points, written by the grid stage, are committed for sign-off.
+power-sources-top: $(TOP)/3_pdn.odb
+	cp $(TOP)/power_sources.toml signoff/dispur_pcs.power.toml
+
+# top: clock tree, routing and finishing, on the routed partition's views
+TOP_VIEWS ?= $(PARTITION)/final_views
+TOP_LATE_ENV = $(FLOW_ENV) LEVEL=top RESULT_DIR=$(TOP) REPORT_DIR=$(TOP)/reports \
+	SDC_FILE=constraints/dispur_pcs.func.sdc MACRO_LEFS="$(TOP_VIEWS)/pcs_partition.lef" \
+	MACRO_LIB_CORNERS="SS $(TOP_VIEWS)/pcs_partition_SS.lib TT $(TOP_VIEWS)/pcs_partition_TT.lib FF $(TOP_VIEWS)/pcs_partition_FF.lib"
+TOP_LATE_COMMON := flow/kit.tcl flow/top_settings.tcl flow/repair.tcl flow/timing_report.tcl constraints/dispur_pcs.func.sdc
+
+$(TOP)/cts.hash: FORCE $(TOP)/4_2_place.odb $(TOP_VIEWS)/pcs_partition.lef
+	$(call content_hash,$(TOP)/4_2_place.odb $(TOP_VIEWS)/pcs_partition_SS.lib $(TOP_VIEWS)/pcs_partition_FF.lib \
+	    flow/cts.tcl $(TOP_LATE_COMMON))
+$(TOP)/5_cts.odb: $(TOP)/cts.hash
+	$(call run_stage,$(TOP)/logs/5_cts.log,env $(TOP_LATE_ENV) openroad -no_init -no_splash -exit flow/cts.tcl)
+	@cat $(TOP)/reports/5_cts.tree_final.txt $(TOP)/reports/5_cts.summary.txt
+cts-top: $(TOP)/5_cts.odb
+
+$(TOP)/grt.hash: FORCE $(TOP)/5_cts.odb
+	$(call content_hash,$(TOP)/5_cts.odb flow/global_route.tcl $(TOP_LATE_COMMON))
+$(TOP)/5_1_grt.odb: $(TOP)/grt.hash
+	$(call run_stage,$(TOP)/logs/5_1_grt.log,env $(TOP_LATE_ENV) openroad -no_init -no_splash -exit flow/global_route.tcl)
+	@cat $(TOP)/reports/5_1_grt.tree.txt $(TOP)/reports/5_1_grt.summary.txt
+global-route-top: $(TOP)/5_1_grt.odb
+
+$(TOP)/route.hash: FORCE $(TOP)/5_1_grt.odb
+	$(call content_hash,$(TOP)/5_1_grt.odb flow/detail_route.tcl flow/top_settings.tcl)
+$(TOP)/5_2_route.odb: $(TOP)/route.hash
+	$(call run_stage,$(TOP)/logs/5_2_route.log,env $(TOP_LATE_ENV) openroad -no_init -no_splash -exit flow/detail_route.tcl)
+route-top: $(TOP)/5_2_route.odb
+
+$(TOP)/final.hash: FORCE $(TOP)/5_2_route.odb $(PARTITION)/6_final.gds
+	$(call content_hash,$(TOP)/5_2_route.odb $(PARTITION)/6_final.gds flow/finish.tcl flow/gds.py flow/layout_image.py $(TOP_LATE_COMMON))
+$(TOP)/6_final.odb: $(TOP)/final.hash
+	$(call run_stage,$(TOP)/logs/6_final.log,env $(TOP_LATE_ENV) openroad -no_init -no_splash -exit flow/finish.tcl)
+	$(call run_stage,$(TOP)/logs/6_gds.log,klayout -b -r flow/gds.py -rd design=dispur_pcs \
+	    -rd def_file=$(TOP)/6_final.def -rd gds_file=$(TOP)/6_final.gds -rd allow_empty='fakeregfile_.*' \
+	    -rd lefs="$(CELL_LEFS) $(REGFILE_LEF) $(TOP_VIEWS)/pcs_partition.lef" -rd layouts="$(CELL_GDS) $(PARTITION)/6_final.gds")
+	$(call run_stage,$(TOP)/logs/6_image.log,env MACRO_LEFS="$(TOP_VIEWS)/pcs_partition.lef" klayout -b -r flow/layout_image.py \
+	    -rd def_file=$(TOP)/6_final.def -rd png_file=$(TOP)/6_final.png -rd width=800)
+	@cat $(TOP)/reports/6_final.tree.txt $(TOP)/reports/6_final.summary.txt
+$(TOP)/6_final.gds: $(TOP)/6_final.odb
+final-top: $(TOP)/6_final.odb
 
 check-floorplan-top: $(TOP)/4_2_place.odb
 	$(call run_stage,$(TOP)/logs/check_floorplan.log,env ODB_FILE=$(TOP)/4_2_place.odb \

@@ -1,4 +1,4 @@
-include = "signoff/dispur_pcs.limits.toml"
+include = ["signoff/dispur_pcs.limits.toml", "signoff/dispur_pcs.power.toml"]
 design = "designs/dispur_pcs.json"
 
 [files]
@@ -22,9 +22,9 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "pcs_partition"
-lef = "build/pcs_partition/views/pcs_partition.lef"
+lef = "build/pcs_partition/final_views/pcs_partition.lef"
 gds = "build/pcs_partition/6_final.gds"
-lib = { slow = "build/pcs_partition/views/pcs_partition_SS.lib", typical = "build/pcs_partition/views/pcs_partition_TT.lib", fast = "build/pcs_partition/views/pcs_partition_FF.lib" }
+lib = { slow = "build/pcs_partition/final_views/pcs_partition_SS.lib", typical = "build/pcs_partition/final_views/pcs_partition_TT.lib", fast = "build/pcs_partition/final_views/pcs_partition_FF.lib" }
 
 # scan ports are idle in functional mode
 [[timing.port]]

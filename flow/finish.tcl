@@ -1,0 +1,31 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/kit.tcl
+source $flow_dir/$::env(LEVEL)_settings.tcl
+source $flow_dir/repair.tcl
+source $flow_dir/timing_report.tcl
+set result_dir $::env(RESULT_DIR)
+set report_dir $::env(REPORT_DIR)
+
+read_db $result_dir/5_2_route.odb
+
+# filler in every free site, decaps first
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+write_db $result_dir/6_final.odb
+write_def $result_dir/6_final.def
+write_verilog $result_dir/6_final.v
+write_verilog -include_pwr_gnd $result_dir/6_final_pg.v
+
+# timing at SS on the extracted layout
+read_corner_libraries SS
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $result_dir/6_final.spef
+write_clock_report $report_dir/6_final.tree.txt
+write_timing_reports $report_dir/6_final

@@ -1,0 +1,47 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/kit.tcl
+source $flow_dir/$::env(LEVEL)_settings.tcl
+source $flow_dir/repair.tcl
+source $flow_dir/timing_report.tcl
+set result_dir $::env(RESULT_DIR)
+set report_dir $::env(REPORT_DIR)
+
+read_db $result_dir/5_cts.odb
+read_repair_corners
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+free_test_controls
+set_propagated_clock [all_clocks]
+set_kit_parasitics
+set_flow_dont_use
+allow_hold_cells
+
+# Signal and clock wires on M2 to M6. A quarter of each layer's capacity is held back for
+# the detailed router's pin access and the via stacks to the M5 and M6 straps.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# repair on global-route parasitics, then the moved nets are routed again
+estimate_parasitics -global_routing
+repair_design -slew_margin $::slew_margin_pct
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -max_passes 4
+repair_timing -hold -hold_margin $::hold_margin_ps -max_buffer_percent 8
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
+
+check_placement -verbose
+
+write_db $result_dir/5_1_grt.odb
+write_guides $result_dir/5_1_route.guide
+
+estimate_parasitics -global_routing
+write_clock_report $report_dir/5_1_grt.tree.txt
+write_timing_reports $report_dir/5_1_grt

@@ -1,0 +1,71 @@
+# Procedures shared by the stages from the clock tree on.
+
+# The slow and the fast corner in one session, for repair once the clock tree is built:
+# setup is repaired at SS and hold at FF. Views and reports load one corner a session.
+proc read_repair_corners {} {
+    global kit_lib macro_libs
+    define_corners SS FF
+    set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+    foreach corner {SS FF} {
+        foreach vt {LVT RVT SLVT} {
+            dict for {group date} $dates {
+                read_liberty -corner $corner $kit_lib/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib
+            }
+        }
+        foreach lib [dict get $macro_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# The flow leaves scan_en free, which the functional constraints hold low, so that the scan
+# enable nets are buffered and the shift paths get hold repair. test_mode stays low: with it
+# free, the reset synchronizers' bypass would join the reset ports to the credit outputs
+# through the whole reset tree, a path that no mode has. Sign-off holds both by case
+# analysis in each mode.
+proc free_test_controls {} {
+    if {[llength [get_ports -quiet scan_en]]} {
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+
+# Cells that repair may not use: the weakest drives, scan flops, clock gates, latches and the
+# one flop without a scan twin. The hold-buffer cells HBxp67 are allowed for hold repair.
+proc set_flow_dont_use {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+}
+proc allow_hold_cells {} {
+    unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+}
+
+# Margins chosen for the B0 ECO. B0 adds 5 ps of hold uncertainty and lowers the signal
+# transition limit from 110 to 85 ps, and may change at most 4% of the instances. A0 repairs
+# hold to 6 ps beyond its own bar, which leaves about a picosecond for the difference between
+# the flow's estimate and the extracted layout, and slew to 85 ps (a margin of 23% of 110).
+set ::hold_margin_ps 6
+set ::slew_margin_pct 23
+
+# insertion delay and skew of each clock's registers, written to a report file
+proc write_clock_report {file_name} {
+    set out [open $file_name w]
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        set pins [all_registers -clock $name -clock_pins]
+        set values {}
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            lappend values $arrival
+        }
+        if {[llength $values] == 0} {
+            close $out
+            error "clock $name has no register clock pins"
+        }
+        set values [lsort -real $values]
+        set sum 0.0
+        foreach v $values { set sum [expr {$sum + $v}] }
+        puts $out [format "%-12s registers %6d  latency min %7.1f mean %7.1f max %7.1f ps  spread %6.1f ps" \
+            $name [llength $values] [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end] \
+            [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+    close $out
+}
