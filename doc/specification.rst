@@ -940,23 +940,41 @@ power comes from the activity of the workload run.
 Clock distribution
 ==================
 
-``core_clk`` enters at the middle of the die's north edge and runs east and west along the north
-strip to each partition's clock pin at the middle of its north edge. The top's own registers in the
-north strip are balanced to the partition's clock latency taken from its timing view, which keeps
-the skew small on the ingress paths from the retiming registers into the partitions. ``serdes_clk``
-enters at the middle of the south edge and runs along the south strip to each partition's south clock
-pin.
-``ahb_hclk`` serves only the west region.
+``core_clk`` enters at the middle of the die's north edge and ``serdes_clk`` at the middle of its
+south edge. At the top each of the two is split at its port. One buffer and an H-tree of its own
+feed the eight partitions' clock pins, and the top's own registers get a tree from the clock tree
+builder. Delay cells at the port, ahead of whichever side arrives first, then bring the top's
+registers to 30 ps after the partitions' registers at SS, where the partitions' registers are
+taken at their clock pin's arrival plus the insertion delay of the partition's SS timing view. The
+30 ps keeps the hold slack of the ingress paths from the retiming registers into the partitions at
+10 ps or more at FF, because the two trees share only the port and each is derated by 5%.
+``ahb_hclk`` serves only the west region. The stock tree builder, which balances the partitions as
+macros against the top's registers by their insertion delay, put 3,710 delay buffers into the
+strips, where they did not fit (run T4).
 
-Inside a partition the macros' ``wclk`` and ``rclk`` are taken from a point of the tree about 40 ps
-ahead of the flip-flops that launch their inputs. This covers the macros' 50 ps hold (55 ps with
-derate) with few delay cells, and it costs nothing on the read path, which gains the 40 ps. The
-macro input paths (``wen_in``, ``wdata_in``, ``raddr_in``, ``ren_in``) lose the 40 ps of setup
-budget. The ``raddr_in`` path, chosen by the read arbitration in the same cycle, keeps about 690 ps
-for logic and wire after clock-to-Q, uncertainty, the early clock and the derated setup.
+Inside a partition the tree builder makes one tree for each clock, in LVT buffers (a BUFx16f root
+and BUFx4, BUFx8 and BUFx12 below it) with sinks clustered by 16 within 20 um. Clock wires are
+estimated on M5 during the flow. The macros' ``wclk`` and ``rclk`` get a tree of their own, which the
+builder aligns to the registers by the macro's insertion delay. It arrives about 78 ps ahead of the
+flip-flops that launch the macro inputs, which the plan had asked for (about 40 ps) to cover the
+macros' 50 ps hold. The read path gains that time and the macro input paths lose it. The
+``raddr_in`` path, chosen by the read arbitration in the same cycle, is the partition's worst setup
+path (run P5).
 
-Clock nets are held to 60 ps transition by the SDC. Flip-flops and clock buffers are LVT, logic is
-RVT and LVT, and SLVT is used only where a path needs it, on at most 25% of the cells.
+Clock nets are held to 60 ps transition by the SDC. Clock buffers are LVT, logic is RVT and LVT, and
+setup repair swaps a cell to SLVT only where a path needs it, on at most 25% of the cells.
+
+Repair and the B0 margins
+-------------------------
+
+B0 adds 5 ps of hold uncertainty and lowers the signal transition limit from 110 to 85 ps, and its
+ECO may change at most 4% of a level's instances and move 2%. A0 therefore repairs hold at FF to
+6 ps beyond its own 5 ps uncertainty and slew to 85 ps (a 23% margin on 110 ps), in every repair
+after the clock tree. The flow repairs setup at SS and hold at FF with both corners loaded, and
+reads the functional constraints with ``scan_en`` free, so that the scan enable is buffered and the
+shift paths get hold repair. ``test_mode`` stays at 0 in the flow: left free, it joins the reset
+ports through the reset synchronizers' bypass and the whole reset tree to the credit outputs, a path
+that no mode has (run P5).
 
 Sizes and margins
 =================

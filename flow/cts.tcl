@@ -15,6 +15,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 16
 set cts_cluster_diameter 20
 set cts_extra_args {}
+set cts_repair_args {-repair_clock_nets}
 
 # A level may split its clocks before the tree is built and balance them after it.
 set clock_hooks $flow_dir/$::env(LEVEL)_clock.tcl
@@ -37,8 +38,8 @@ if {[info procs before_clock_tree] ne ""} {
 # registers' by the insertion delay of their view. The top balances its partitions itself.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -dont_use_dummy_load \
-    {*}$cts_extra_args
+    -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load \
+    {*}$cts_repair_args {*}$cts_extra_args
 set_propagated_clock [all_clocks]
 
 # Port budgets follow the tree: the constraints are read again with the tree built.
@@ -64,7 +65,7 @@ estimate_parasitics -placement
 # setup at SS, then hold at FF with the B0 margin, keeping setup
 repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -max_passes 4
 allow_hold_cells
-repair_timing -hold -hold_margin $::hold_margin_ps -max_buffer_percent 8
+repair_hold
 
 detailed_placement
 optimize_mirroring

@@ -7,7 +7,7 @@ set report_dir $::env(REPORT_DIR)
 read_db $result_dir/5_1_grt.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+set route_args [list \
     -output_drc $report_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
 

@@ -32,7 +32,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -max_passes 4
-repair_timing -hold -hold_margin $::hold_margin_ps -max_buffer_percent 8
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt

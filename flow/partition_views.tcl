@@ -12,16 +12,19 @@ read_corner_libraries $corner
 # The views leave drivers and derates to the top, since write_timing_model would count the
 # clock port's driver into every arc.
 set ::block_views 1
-if {$::env(VIEW_SPEF) ne ""} {
+set tree_built [expr {$::env(VIEW_SOURCE) ne "4_2_place.odb"}]
+if {$tree_built} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
 set_kit_parasitics
 
-# A routed partition is timed on its extracted wires with the clocks propagated; a placed
-# one on estimates with ideal clocks.
-if {$::env(VIEW_SPEF) ne ""} {
+# A partition with its tree is timed with the clocks propagated, on its extracted wires once
+# it is routed; a placed one with ideal clocks.
+if {$tree_built} {
     set_propagated_clock [all_clocks]
+}
+if {$::env(VIEW_SPEF) ne ""} {
     read_spef $::env(VIEW_SPEF)
 } else {
     estimate_parasitics -placement

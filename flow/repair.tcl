@@ -45,6 +45,20 @@ proc allow_hold_cells {} {
 set ::hold_margin_ps 6
 set ::slew_margin_pct 23
 
+# Hold repair with the B0 margin, in at most 8% more instances in a partition. The top's
+# 2,176 ingress inputs each need a hold buffer against the derated clock trunk, which is over
+# 8% of its own instances, so the top may add up to 30%. A repair that reaches its count leaves
+# the rest of the misses to the timing report rather than stopping the stage.
+set ::hold_buffer_percent [expr {$::env(LEVEL) eq "top" ? 30 : 8}]
+proc repair_hold {} {
+    if {[catch {repair_timing -hold -hold_margin $::hold_margin_ps -max_buffer_percent $::hold_buffer_percent} message]} {
+        if {![string match "*RSZ-0060*" $message]} {
+            error $message
+        }
+        puts "hold repair stopped at its buffer limit: $message"
+    }
+}
+
 # insertion delay and skew of each clock's registers, written to a report file
 proc write_clock_report {file_name} {
     set out [open $file_name w]
@@ -53,12 +67,15 @@ proc write_clock_report {file_name} {
         set pins [all_registers -clock $name -clock_pins]
         set values {}
         foreach pin $pins {
+            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
             set arrival [get_property $pin arrival_max_rise]
-            lappend values $arrival
+            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                lappend values $arrival
+            }
         }
         if {[llength $values] == 0} {
-            close $out
-            error "clock $name has no register clock pins"
+            puts $out [format "%-12s registers      0" $name]
+            continue
         }
         set values [lsort -real $values]
         set sum 0.0

@@ -1,35 +1,250 @@
-# The partitions' registers sit a whole clock tree below their clock pins, about 360 ps at SS.
-# The top's own registers exchange data with them every cycle (ingress slots, configuration and
-# status), so each clock that reaches the partitions is split at its port: one buffer and an
-# H-tree of their own feed the eight partition pins, and the top's registers get the tree
-# builder's tree. Delay cells at the port then bring the top's registers to the partitions'
-# pin arrival plus the partitions' own insertion delay from their SS view, so the tree
-# builder balances no macro against the registers.
+# The partitions' registers sit a whole clock tree below their clock pins, about 340 ps at SS,
+# and the top's own registers exchange data with them every cycle (ingress slots, configuration
+# and status). The tree builder, given the partitions as macros with that insertion delay, put
+# 3,710 delay buffers into the strips, and its H-tree left the partition pins behind long leaf
+# wires (run T4). The top therefore builds its clock trunks itself:
+#   core_clk     a balanced binary trunk along the north strip from the port to one tap buffer
+#                above each partition's clock pin
+#   serdes_clk   the same along the south strip to the partitions' south clock pins
+# Each core_clk tap also feeds a delay chain to a column net, which carries the top's registers
+# placed above that partition; column 0 also takes the west region's. The tree builder makes
+# only the column trees and the gated nets below them, and does not rebuffer the trunks. Each
+# chain is then sized so that the column's registers arrive 30 ps after the partition's
+# registers at SS, taken at the partition pin plus the insertion delay of the partition's SS view.
+# Both sides of every path between a column and its partition then share the trunk, and only the
+# chain and trees below the tap see the 5% derate. The 30 ps keeps the ingress slots' hold slack
+# into the partitions at 10 ps or more at FF; their setup can spare it.
 
-set partition_clock_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx12_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
 set chain_cell BUFx4_ASAP7_75t_L
+set repeater_spacing 90.0
+set north_trunk_height 2.9
+set south_trunk_height 1.1
 set cts_extra_args {-no_insertion_delay}
-
-# The top's registers are set to arrive 30 ps after the partitions' at SS. Each side's own
-# tree is derated by 5% and shares only the port, so this is what keeps the ingress slots'
-# hold slack into the partitions at 10 ps or more at FF. Their setup can spare it, since the
-# top's retiming register sits right above the partition's ingress pins.
+set cts_repair_args {}
 set ::register_delay_after_partitions 30.0
-set ::partition_clocks {}
+set ::chain_cell_estimate 25.0
+set ::column_tree_estimate 80.0
 
-proc clock_port_net {clock_name} {
-    set block [ord::get_db_block]
-    return [[$block findBTerm $clock_name] getNet]
+proc dbu {value} {
+    return [ord::microns_to_dbu $value]
 }
 
-proc partition_iterms {net} {
-    set iterms {}
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    lappend ::trunk_nets $net
+    return $net
+}
+
+proc new_clock_cell {master_name name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# where the cell that drives a net stands
+proc driver_location {net} {
     foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend iterms $iterm
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            lassign [[$iterm getInst] getLocation] x y
+            return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         }
     }
-    return $iterms
+    error "net [$net getName] has no driving cell"
+}
+
+proc connect_cell {inst input_net output_net} {
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output_net
+}
+
+# A wire from a driver net to a point, with repeaters every spacing along it. Returns the net
+# that reaches the point.
+proc repeated_wire {prefix net x_from x_to y} {
+    global trunk_buffer repeater_spacing
+    set length [expr {abs($x_to - $x_from)}]
+    set count [expr {int(floor($length / $repeater_spacing))}]
+    for {set i 1} {$i <= $count} {incr i} {
+        set x [expr {$x_from + ($x_to - $x_from) * $i / ($count + 1.0)}]
+        set next [new_clock_net ${prefix}_wire_$i]
+        connect_cell [new_clock_cell $trunk_buffer ${prefix}_repeater_$i $x $y] $net $next
+        set net $next
+    }
+    return $net
+}
+
+# One node of the binary trunk over taps {x iterm}, sorted by x. A single tap gets a tap buffer
+# at its x. Returns the node's input: the cell that its parent's wire drives.
+proc trunk_node {clock_name prefix input_net taps y} {
+    global trunk_buffer tap_buffer
+    set low [lindex $taps 0 0]
+    set high [lindex $taps end 0]
+    set centre [expr {($low + $high) / 2.0}]
+    if {[llength $taps] == 1} {
+        lassign [lindex $taps 0] x iterm
+        set tap_net [new_clock_net ${prefix}_tap]
+        connect_cell [new_clock_cell $tap_buffer ${prefix}_tap_buffer $x $y] $input_net $tap_net
+        $iterm disconnect
+        $iterm connect $tap_net
+        dict set ::clock_taps $clock_name [[$iterm getInst] getName] $tap_net
+        return
+    }
+    set node_net [new_clock_net ${prefix}_node]
+    connect_cell [new_clock_cell $trunk_buffer ${prefix}_node_buffer $centre $y] $input_net $node_net
+    set half [expr {[llength $taps] / 2}]
+    foreach side {0 1} part [list [lrange $taps 0 [expr {$half - 1}]] [lrange $taps $half end]] {
+        set child_centre [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2.0}]
+        set wire_net [repeated_wire ${prefix}_$side $node_net $centre $child_centre $y]
+        trunk_node $clock_name ${prefix}_$side $wire_net $part $y
+    }
+}
+
+proc partition_pin_taps {net} {
+    set taps {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            lappend taps [list [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}] $iterm]
+        }
+    }
+    return [lsort -real -index 0 $taps]
+}
+
+# The column of a top register is the partition below it; the west region joins column 0.
+# Columns meet halfway across the channels.
+proc column_bounds {} {
+    set lefts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend lefts [[$inst getBBox] xMin]
+        }
+    }
+    set lefts [lsort -integer $lefts]
+    set bounds {}
+    for {set i 1} {$i < [llength $lefts]} {incr i} {
+        lappend bounds [lindex $lefts $i]
+    }
+    return $bounds
+}
+
+proc register_column {inst} {
+    lassign [$inst getLocation] x y
+    set column 0
+    foreach bound $::column_bounds {
+        if {$x < $bound} break
+        incr column
+    }
+    return $column
+}
+
+proc chain_cells {column} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^core_clk_column_${column}_delay_(\[0-9\]+)\$" [$inst getName] -> index]} {
+            lappend cells [list $index $inst]
+        }
+    }
+    return [lsort -integer -index 0 $cells]
+}
+
+# A chain cell at the head of a column's chain, right after the tap.
+proc add_chain_cell {column} {
+    global chain_cell
+    set tap_net [dict get $::column_taps $column]
+    set cells [chain_cells $column]
+    set index [expr {[llength $cells] ? [lindex $cells end 0] + 1 : 0}]
+    set head_net [new_clock_net core_clk_column_${column}_chain_$index]
+    foreach iterm [$tap_net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        $iterm disconnect
+        $iterm connect $head_net
+    }
+    lassign [driver_location $tap_net] x y
+    set inst [new_clock_cell $chain_cell core_clk_column_${column}_delay_$index $x $y]
+    connect_cell $inst $tap_net $head_net
+}
+
+# The chain cell at the head is taken out and the tap drives what it drove.
+proc remove_chain_cell {column} {
+    set tap_net [dict get $::column_taps $column]
+    lassign [lindex [chain_cells $column] end] index inst
+    set head_net [[$inst findITerm Y] getNet]
+    foreach iterm [$head_net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    odb::dbInst_destroy $inst
+    set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $head_net]
+    odb::dbNet_destroy $head_net
+}
+
+proc before_clock_tree {} {
+    global chain_cell north_trunk_height south_trunk_height
+    set block [ord::get_db_block]
+    set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+    set ::clock_taps {}
+    set ::column_taps {}
+    set ::trunk_nets {}
+
+    # trunks from the ports to the partitions' clock pins
+    foreach {clock_name y} [list core_clk [expr {$die_height - $north_trunk_height}] serdes_clk $south_trunk_height] {
+        set port_net [[$block findBTerm $clock_name] getNet]
+        set taps [partition_pin_taps $port_net]
+        trunk_node $clock_name ${clock_name}_trunk $port_net $taps $y
+        puts "clock $clock_name: trunk to [llength $taps] partition pins at y = $y um"
+    }
+
+    # core_clk's registers move from the port to their column's chain
+    set port_net [[$block findBTerm core_clk] getNet]
+    set column_nets {}
+    foreach {name tap_net} [dict get $::clock_taps core_clk] {
+        regexp {u_part([0-9]+)$} $name -> column
+        dict set ::column_taps $column $tap_net
+        set column_net [odb::dbNet_create $block core_clk_column_$column]
+        $column_net setSigType CLOCK
+        dict set column_nets $column $column_net
+        lassign [driver_location $tap_net] x y
+        set first [new_clock_cell $chain_cell core_clk_column_${column}_delay_0 $x $y]
+        connect_cell $first $tap_net $column_net
+    }
+    set moved 0
+    set ::column_bounds [column_bounds]
+    foreach iterm [$port_net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[string match core_clk_trunk* $name]} continue
+        set column [register_column [$iterm getInst]]
+        $iterm disconnect
+        $iterm connect [dict get $column_nets $column]
+        incr moved
+    }
+    puts "clock core_clk: $moved register and clock gate pins on [dict size $column_nets] column nets"
+
+    # initial chains from the estimate of a chain cell and a column tree
+    set insertion [partition_insertion_delay core_clk]
+    set cells [expr {max(1, round(($insertion + $::register_delay_after_partitions - $::column_tree_estimate) / $::chain_cell_estimate))}]
+    dict for {column tap_net} $::column_taps {
+        for {set i 1} {$i < $cells} {incr i} {
+            add_chain_cell $column
+        }
+    }
+    puts "clock core_clk: $cells chain cells a column to start"
+
+    # the tree builder makes the column trees, the AHB clock and every gated net
+    set nets [dict values [dict map {column net} $column_nets {$net getName}]]
+    lappend nets ahb_hclk
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    global cts_extra_args
+    lappend cts_extra_args -clk_nets [join $nets " "]
 }
 
 # the partitions' insertion delay at SS, as their view states it for the clock pin
@@ -50,40 +265,8 @@ proc partition_insertion_delay {pin_name} {
     return $delay
 }
 
-proc place_near {inst x y} {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
-
-# one buffer from the port to the partitions' clock pins
-proc before_clock_tree {} {
-    global partition_clock_buffer
-    set block [ord::get_db_block]
-    foreach clock_name {core_clk serdes_clk} {
-        set net [clock_port_net $clock_name]
-        set iterms [partition_iterms $net]
-        if {[llength $iterms] == 0} continue
-        set port_box [[lindex [[$block findBTerm $clock_name] getBPins] 0] getBBox]
-        set x [$port_box xMin]
-        set y [$port_box yMin]
-        set master [[ord::get_db] findMaster $partition_clock_buffer]
-        set buffer [odb::dbInst_create $block $master ${clock_name}_partition_buffer]
-        set partition_net [odb::dbNet_create $block ${clock_name}_partitions]
-        $partition_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $partition_net
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $partition_net
-        }
-        place_near $buffer $x $y
-        lappend ::partition_clocks $clock_name
-        puts "clock $clock_name: [llength $iterms] partition pins behind ${clock_name}_partition_buffer"
-    }
-}
-
-# mean SS arrival at the top's registers and at the partitions' clock pins
-# (a register behind a clock gate held off by case analysis has no arrival and is left out)
+# mean SS arrival over pins; a register behind a clock gate held off by case analysis has no
+# arrival and is left out
 proc mean_arrival {pins} {
     set sum 0.0
     set count 0
@@ -100,82 +283,62 @@ proc mean_arrival {pins} {
     return [expr {$sum / $count}]
 }
 
-# the clock pins of the top's own registers, without the partitions
-proc register_pins {clock_name} {
+proc column_register_pins {} {
+    set block [ord::get_db_block]
     set pins {}
-    foreach pin [all_registers -clock $clock_name -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne "pcs_partition"} {
-            lappend pins $pin
-        }
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] eq "pcs_partition"} continue
+        dict lappend pins [register_column [sta::sta_to_db_inst $cell]] $pin
     }
     return $pins
 }
 
-# A delay cell at the head of one side: the register tree's root (side "registers") or the
-# partition buffer (side "partitions") moves behind it, the other stays on the port's net.
-proc insert_delay_cell {clock_name side index} {
-    global chain_cell
-    set block [ord::get_db_block]
-    set net [clock_port_net $clock_name]
-    set master [[ord::get_db] findMaster $chain_cell]
-    set cell [odb::dbInst_create $block $master ${clock_name}_${side}_delay_$index]
-    set delayed_net [odb::dbNet_create $block ${clock_name}_${side}_delayed_$index]
-    $delayed_net setSigType CLOCK
-    foreach iterm [$net getITerms] {
-        set on_partition_side [expr {[[$iterm getInst] getName] eq "${clock_name}_partition_buffer" ||
-            [string match "${clock_name}_partitions_delay_*" [[$iterm getInst] getName]]}]
-        if {$on_partition_side == ($side eq "partitions")} {
-            $iterm disconnect
-            $iterm connect $delayed_net
-        }
+# the chain's cells stand at their tap
+proc place_chain {column} {
+    lassign [driver_location [dict get $::column_taps $column]] x y
+    foreach cell [chain_cells $column] {
+        [lindex $cell 1] setLocation [dbu $x] [dbu $y]
     }
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $delayed_net
-    set port_box [[lindex [[$block findBTerm $clock_name] getBPins] 0] getBBox]
-    place_near $cell [$port_box xMin] [expr {[$port_box yMin] - [ord::microns_to_dbu 2.0]}]
 }
 
-# The tree builder hangs the partition buffer on a leaf of the register tree, so it is taken
-# back to the port's net. Delay cells then go ahead of whichever side arrives first, until
-# the two arrivals are within half a cell.
+# Each column's chain grows or shrinks by one cell at a time until its registers arrive within
+# half a cell of the target.
 proc after_clock_tree {} {
-    foreach clock_name $::partition_clocks {
-        set insertion [partition_insertion_delay $clock_name]
-        set buffer_input [[ord::get_db_block] findInst ${clock_name}_partition_buffer]
-        set buffer_input [$buffer_input findITerm A]
-        $buffer_input disconnect
-        $buffer_input connect [clock_port_net $clock_name]
-        set partition_pins [get_pins -of_objects [get_nets ${clock_name}_partitions] -filter "direction == input"]
-        if {[llength [register_pins $clock_name]] == 0} {
-            puts "clock $clock_name: no top register to balance"
-            continue
-        }
-        set count 0
-        set side ""
-        set step 20.0
-        while {1} {
-            estimate_parasitics -placement
-            set partition_arrival [expr {[mean_arrival $partition_pins] + $insertion}]
-            set register_arrival [mean_arrival [register_pins $clock_name]]
-            set gap [expr {$partition_arrival + $::register_delay_after_partitions - $register_arrival}]
-            puts [format "clock %s: partitions' registers at %.1f ps, top registers at %.1f ps, %d delay cells ahead of the %s" \
-                $clock_name $partition_arrival $register_arrival $count [expr {$side eq "" ? "none" : $side}]]
-            if {$count > 0} {
-                set step [expr {abs($last_gap - $gap)}]
-                if {$step < 1.0} {
-                    error "a delay cell on $clock_name moved the gap by [format %.1f $step] ps"
-                }
+    set insertion [partition_insertion_delay core_clk]
+    dict for {column tap_net} $::column_taps {
+        place_chain $column
+    }
+    for {set round 0} {$round < 30} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        set register_pins [column_register_pins]
+        dict for {column tap_net} $::column_taps {
+            set pin [get_pins u_part$column/core_clk]
+            set target [expr {[get_property $pin arrival_max_rise] + $insertion + $::register_delay_after_partitions}]
+            set arrival [mean_arrival [dict get $register_pins $column]]
+            set gap [expr {$target - $arrival}]
+            if {$gap > $::chain_cell_estimate / 2} {
+                add_chain_cell $column
+                incr changed
+            } elseif {$gap < -$::chain_cell_estimate / 2 && [llength [chain_cells $column]] > 1} {
+                remove_chain_cell $column
+                incr changed
             }
-            if {abs($gap) < $step / 2} break
-            set wanted [expr {$gap > 0 ? "registers" : "partitions"}]
-            if {$side ne "" && $wanted ne $side} break
-            if {$count >= 40} {
-                error "40 delay cells on $clock_name leave a gap of [format %.1f $gap] ps"
-            }
-            set side $wanted
-            insert_delay_cell $clock_name $side $count
-            incr count
-            set last_gap $gap
+            dict set ::column_report $column [format "column %d: partition registers %.1f ps, top registers %.1f ps, target %.1f ps, %d chain cells" \
+                $column [expr {$target - $::register_delay_after_partitions}] $arrival $target [llength [chain_cells $column]]]
         }
+        if {$changed == 0} break
+    }
+    dict for {column line} $::column_report {
+        puts "clock core_clk $line"
+    }
+    if {$changed} {
+        error "core_clk chains did not settle in 30 rounds"
+    }
+
+    # Repair keeps off the trunks, taps and chains, which are balanced as they stand.
+    foreach net $::trunk_nets {
+        $net setDoNotTouch 1
     }
 }

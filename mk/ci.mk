@@ -16,7 +16,7 @@ ci:
 ci-unit: test-unit
 
 ci-function-partition:
-	signoff run signoff/pcs_partition.toml --only lock,design,bench,mutants --out build/ci/pcs_partition.function
+	signoff run signoff/pcs_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/pcs_partition.function
 
 ci-function-top:
 	signoff run signoff/dispur_pcs.toml --only lock,design,bench --out build/ci/dispur_pcs.function

@@ -37,7 +37,7 @@ define run_stage
 	else tail -30 $(1); echo "  failed, see $(1)"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: FORCE kit power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
+.PHONY: FORCE kit grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
 	early-partition check-floorplan-partition ci-flow synth-top place-top early-top check-floorplan-top
 
 # run-time copy of the kit's Liberty, uncompressed
@@ -182,6 +182,17 @@ $(PARTITION)/final_views/pcs_partition.lef: $(PARTITION)/final_views.hash
 	done
 final-views-partition: $(PARTITION)/final_views/pcs_partition.lef
 
+# views from the globally routed partition, which let the top's tree and routing start while
+# the partition is in detailed routing (make ... TOP_VIEWS=$(PARTITION)/grt_views)
+$(PARTITION)/grt_views.hash: FORCE $(PARTITION)/5_1_grt.odb
+	$(call content_hash,$(PARTITION)/5_1_grt.odb flow/partition_views.tcl constraints/pcs_partition.func.sdc flow/kit.tcl)
+$(PARTITION)/grt_views/pcs_partition.lef: $(PARTITION)/grt_views.hash
+	@for corner in SS TT FF; do \
+	    $(MAKE) --no-print-directory partition-view CORNER=$$corner VIEW_SOURCE=5_1_grt.odb VIEW_SPEF= \
+	        VIEW_DIR=$(PARTITION)/grt_views || exit 1; \
+	done
+grt-views-partition: $(PARTITION)/grt_views/pcs_partition.lef
+
 partition-view:
 	$(call run_stage,$(PARTITION)/logs/views_$(notdir $(VIEW_DIR))_$(CORNER).log,env $(PARTITION_ENV) \
 	    CORNER=$(CORNER) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(VIEW_DIR) \
@@ -241,7 +252,7 @@ TOP_LATE_COMMON := flow/kit.tcl flow/top_settings.tcl flow/repair.tcl flow/timin
 
 $(TOP)/cts.hash: FORCE $(TOP)/4_2_place.odb $(TOP_VIEWS)/pcs_partition.lef
 	$(call content_hash,$(TOP)/4_2_place.odb $(TOP_VIEWS)/pcs_partition_SS.lib $(TOP_VIEWS)/pcs_partition_FF.lib \
-	    flow/cts.tcl $(TOP_LATE_COMMON))
+	    flow/cts.tcl flow/top_clock.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_cts.odb: $(TOP)/cts.hash
 	$(call run_stage,$(TOP)/logs/5_cts.log,env $(TOP_LATE_ENV) openroad -no_init -no_splash -exit flow/cts.tcl)
 	@cat $(TOP)/reports/5_cts.tree_final.txt $(TOP)/reports/5_cts.summary.txt

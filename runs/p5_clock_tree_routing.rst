@@ -1,0 +1,84 @@
+P5: partition clock tree, repair and routing
+=============================================
+
+Commit bd36db6 onward, RTL md5 bb7b7b84, from the placement of run P4. Stages ``make
+cts-partition``, ``global-route-partition``, ``route-partition`` and ``final-partition``, eight
+threads.
+
+Clock tree
+----------
+
+The first attempt left ``scan_en`` and ``test_mode`` free in the flow, as planned for shift hold
+repair. Setup repair then started from::
+
+    0* | ... | -663.149 | -9336.4 | -7812.7 | 84 | ing_credit[1]
+
+With ``test_mode`` free, the reset synchronizers' bypass joins ``core_rst_n`` through the whole
+reset tree to the ``ing_credit`` gate, a path that exists in no mode. The run was stopped, and the
+flow now frees only ``scan_en``.
+
+The second run (``flow/cts.tcl``, LVT buffers, root BUFx16f, sink clusters of 16 within 20 um, clock
+wires estimated on M5) built trees for both clocks in 811 s, repair included.
+
+.. list-table:: Register clock arrival at SS after the tree (flow estimate)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Spread (ps)
+   * - core_clk
+     - 14,076
+     - 300.9
+     - 361.9
+     - 395.3
+     - 94.4
+   * - serdes_clk
+     - 439
+     - 121.9
+     - 129.0
+     - 138.8
+     - 16.9
+
+The builder gave the residue macros' ``rclk`` and ``wclk`` a tree of their own that arrives about
+78 ps ahead of the flip-flops (308.7 ps against 386.6 ps on the worst read-address path after global
+routing). That is the early tap that the specification plans for the macros' hold, from the builder
+rather than from a script.
+
+Repair after the tree, with the margins chosen for B0 (hold 6 ps beyond the 5 ps uncertainty at FF,
+slew to 85 ps):
+
+- ``repair_design -slew_margin 23``: 2,789 buffers in 179 nets, most of them on ``scan_en``, which
+  the placement had left unbuffered under its case analysis.
+- ``repair_timing -setup``: from -73.8 ps (75 endpoints, the macros' ``ren_in`` and ``raddr_in``) to
+  +0.26 ps, with 291 cells swapped to a faster Vt, 5 sized up and 16 buffers.
+- ``repair_timing -hold``: from -73.4 ps on 4,225 endpoints to +6.0 ps with 4,509 hold buffers (3.4%
+  more area). The worst misses were scan shift paths (``merge_select_q[3]/SI``), where a register's
+  output feeds the next scan input directly across 90 ps of clock spread.
+
+After detailed placement: core_clk setup +1.6 ps and hold +1.6 ps, serdes_clk setup +494.8 ps and
+hold +6.6 ps (SS setup, FF hold). Cells 77,571 (LVT 29,459, RVT 47,437, SLVT 675), cell area
+11,709 um2.
+
+Global routing
+--------------
+
+M2 to M6 with a quarter of each layer held back. No overflow::
+
+    M2   545934   227855   41.74%   0 / 0 / 0
+    M3   790676   357328   45.19%   0 / 0 / 0
+    M4   607604    66105   10.88%   0 / 0 / 0
+    M5   605106    47072    7.78%   0 / 0 / 0
+    M6   402376     1073    0.27%   0 / 0 / 0
+
+Repair on global-route parasitics found 191 slew misses (158 buffers) and setup at -83.9 ps on 393
+endpoints, again the macros' read addresses, repaired to -0.0 ps on one endpoint; hold at -10.4 ps
+(983 endpoints, led by ``steer_data[3]/D``) took 907 more hold buffers. The stage took 2,201 s,
+most of it in setup repair. Register arrival at SS: core_clk 322.5 to 417.4 ps (mean 381.5),
+serdes_clk 126.7 to 157.8 ps. Cells 78,671 (SLVT 997), cell area 11,813 um2.
+
+The worst setup path after global routing runs from ``u_residue.nonempty[2]`` through 20 levels of
+the read arbitration to ``u_macro/raddr_in[0]``, with the macro's 50 ps setup and its clock 78 ps
+ahead of the launching register.
