@@ -941,16 +941,22 @@ Clock distribution
 ==================
 
 ``core_clk`` enters at the middle of the die's north edge and ``serdes_clk`` at the middle of its
-south edge. At the top each of the two is split at its port. One buffer and an H-tree of its own
-feed the eight partitions' clock pins, and the top's own registers get a tree from the clock tree
-builder. Delay cells at the port, ahead of whichever side arrives first, then bring the top's
-registers to 30 ps after the partitions' registers at SS, where the partitions' registers are
-taken at their clock pin's arrival plus the insertion delay of the partition's SS timing view. The
-30 ps keeps the hold slack of the ingress paths from the retiming registers into the partitions at
-10 ps or more at FF, because the two trees share only the port and each is derated by 5%.
-``ahb_hclk`` serves only the west region. The stock tree builder, which balances the partitions as
-macros against the top's registers by their insertion delay, put 3,710 delay buffers into the
-strips, where they did not fit (run T4).
+south edge. The top builds both trunks itself (``flow/top_clock.tcl``). Each is a balanced binary
+tree of BUFx12 nodes along its strip, with a repeater every 90 um or less, that ends in one BUFx16f
+tap buffer over each partition's clock pin. The ``core_clk`` tap of each partition also drives a
+chain of BUFx4 delay cells to a column net, which carries the top's own registers placed above that
+partition (retiming registers, register station and bus), and column 0 also takes the west region.
+The tree builder makes only these column trees, the ``ahb_hclk`` tree and the gated nets below them.
+The chain of each column is then sized, one cell at a time, until the column's registers arrive 30 ps
+after the partition's registers at SS, which are taken at the clock pin's arrival plus the insertion
+delay of the partition's SS timing view. A column and its partition then share the trunk, and only
+the chain and the trees below the tap differ. The 30 ps keeps the hold slack of the ingress paths
+from the retiming registers into the partitions at 10 ps or more at FF, because each side's own tree
+is derated by 5%. ``ahb_hclk`` serves only the west region.
+
+The stock tree builder, which balances the partitions as macros against the top's registers by
+their insertion delay, put 3,710 delay buffers into the strips, where they did not fit. Its H-tree
+also left the partition pins at the end of long leaf wires, which repair then buffered (run T4).
 
 Inside a partition the tree builder makes one tree for each clock, in LVT buffers (a BUFx16f root
 and BUFx4, BUFx8 and BUFx12 below it) with sinks clustered by 16 within 20 um. Clock wires are
