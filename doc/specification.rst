@@ -882,7 +882,7 @@ Outline and strips
 ------------------
 
 The die is one row of eight partitions along the die edge (south), with a 2.5 um south strip for the
-``ser_data`` port buffers, a 5.5 um north strip and a 14 um west region. The north strip holds the
+``ser_data`` port buffers, an 11 um north strip and a 14 um west region. The north strip holds the
 ingress retiming registers directly above their slices, the register stations above their
 partitions, the register bus and the ``core_clk`` trunk. The west region holds the AHB slave, the
 core-side master, the top's reset synchronizers and the test control. The channels between
@@ -893,9 +893,17 @@ height and width are chosen together so that the die stays near 7:1. With a part
 and height ``h``, the channels, the west region and the two strips, a 7:1 die needs
 ``8w + 30 = 7(h + 8)``, and ``w h`` is the core that the cells need at 56%. The floorplan script
 applies this rule to the synthesized area. From run P3 the partition is 149.040 x 166.590 um (609
-rows) and the die 1,223.856 x 174.690 um (7.01:1). The plan's 115 x 124 um partition held about half
-of the cells that the design has, and a 124 um row of eight would have made an 11:1 die. The outline
-joins the sign-off limits at RTL freeze.
+rows). The plan's 115 x 124 um partition held about half of the cells that the design has, and a
+124 um row of eight would have made an 11:1 die.
+
+The north strip was first 5.5 um, which made the die 1,223.856 x 174.690 um (7.01:1). Global routing
+of the top on that strip overflowed by 157,322 track segments, nearly all horizontal and spilled
+over the partitions' north ends, near the middle of each partition, where about 250 configuration,
+status and scan nets of its register station converge on the partition's row of M3 pins. The
+partitions block M2 to M6, so all east-west wiring of the top shares the strip's M2, M4 and M6.
+The strip is now 11 um, which doubles that capacity, and the die is 1,223.856 x 180.090 um (6.80:1,
+run T5). The partition outline is unchanged, and the outline joins the sign-off limits at RTL
+freeze.
 
 Slices and macros
 -----------------

@@ -20,8 +20,13 @@ allow_hold_cells
 # the detailed router's pin access and the via stacks to the M5 and M6 straps.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# At the top a few dozen nets cross the partitions north to south (partition scan outputs to the
+# west edge's ports), where only M7 is free, and the router's layer assignment leaves them
+# overflowing on the layers below. The top goes on to detailed routing with that congestion,
+# which the router's own checker then judges.
+set congestion_args [expr {$::env(LEVEL) eq "top" ? {-congestion_iterations 20 -allow_congestion} : {-congestion_iterations 50}}]
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+global_route {*}$congestion_args -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 # repair on global-route parasitics, then the moved nets are routed again
 estimate_parasitics -global_routing

@@ -3,7 +3,7 @@ set design dispur_pcs
 set west_region 14.0
 set channel 2.0
 set south_strip 2.5
-set north_strip 5.5
+set north_strip 11.0
 set partition_master pcs_partition
 set partition_count 8
 set tap_distance 25

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record. WNS and TNS are core_clk setup at SS after detailed
-placement with ideal clocks; hold is the worst core_clk hold there. Overflow and DRC need global and
-detailed routing, which no run has reached yet (n/r).
+Each run that decided something has a record. WNS and TNS are core_clk setup at SS and hold the
+worst core_clk hold (at SS with ideal clocks up to run T3, at FF with the clock tree from run P5 on),
+from the flow's own estimate at the last stage reached. Overflow is the global router's total, and
+DRC the detailed router's count of violations; n/r where the run did not reach that stage.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +97,39 @@ detailed routing, which no run has reached yet (n/r).
      - 3,063
      - 1,223.9 x 174.7
      - p4_timing_closure.rst
+   * - P5
+     - pcs_partition
+     - global routing
+     - -0.0
+     - -0.000
+     - +6.0
+     - 0
+     - n/r
+     - 11,813
+     - 149.0 x 166.6
+     - p5_clock_tree_routing.rst
+   * - T4
+     - dispur_pcs
+     - clock tree (failed)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 1,223.9 x 174.7
+     - t4_top_clock_tree_trial.rst
+   * - T5
+     - dispur_pcs
+     - clock tree
+     - +43.6
+     - 0
+     - +4.4
+     - 157,322 (5.5 um strip)
+     - n/r
+     - 3,746
+     - 1,223.9 x 180.1
+     - t5_top_trunks.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and

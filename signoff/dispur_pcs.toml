@@ -1,5 +1,6 @@
 include = ["signoff/dispur_pcs.limits.toml", "signoff/dispur_pcs.power.toml"]
 design = "designs/dispur_pcs.json"
+patience = 4                     # about 630,000 cells flat with the eight partitions
 
 [files]
 synth = "build/dispur_pcs/synth.v"

@@ -1,5 +1,6 @@
 include = "signoff/pcs_partition.limits.toml"
 design = "designs/pcs_partition.json"
+patience = 3                     # about 80,000 cells after routing
 
 [files]
 synth = "build/pcs_partition/synth.v"
