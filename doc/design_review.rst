@@ -116,8 +116,11 @@ Plan review
        nearly equal hold slack. If A0 leaves them within 5 ps, B0 must change about 2,176 instances.
      - These paths get at least 10 ps of hold slack at FF in A0. A0's margins keep B0's forecast
        under half of each cap, and the A0 run record states the forecast.
-     - No check yet. The A0 routing run must report the forecast of each level (specification,
-       section Implementation results).
+     - ``scripts/design_metrics.tcl`` (``make check-metrics-partition``, ``check-metrics-top``: the
+       B0 forecast of each level, endpoints under 5 ps of hold slack at FF and nets over 85 ps at SS,
+       against the 4% cap), and ``flow/top_clock.tcl``, which sets the top's column registers 30 ps
+       after the partitions' registers at SS. On the partition after its clock tree the forecast is
+       about 30 changes, 0.04% of the cells. The routed figures of both levels are not measured yet.
    * - R11
      - serious
      - The floorplan stacks 2.5 + 124 + 5.5 = 132 um on a 130 um die, and 28,000 cells at depth 5 need
@@ -146,6 +149,13 @@ Plan review
        partition.
      - South edge only.
      - ``scripts/check_floorplan.tcl`` (pin edges and layers)
+   * - R15
+     - serious
+     - The 5.5 um north strip is the top's only east-west route, since the partitions block M2 to
+       M6, and it also takes the ingress slots, the stations' configuration and status nets and the
+       clock trunk. Global routing of the top overflowed by 157,322 segments there (run T5).
+     - North strip of 11 um, die 1,223.856 x 180.090 um (6.80:1).
+     - Global routing of the top (``make global-route-top``), run T5
 
 Review of later changes
 =======================

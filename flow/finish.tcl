@@ -8,9 +8,15 @@ set report_dir $::env(REPORT_DIR)
 
 read_db $result_dir/5_2_route.odb
 
-# filler in every free site, decaps first
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler in every free site, decaps first. Each gap takes fillers of its neighbours' Vt, so
+# every Vt in use has its own.
+set fillers {}
+foreach vt {L R SL} {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${base}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -24,7 +24,20 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # west edge's ports), where only M7 is free, and the router's layer assignment leaves them
 # overflowing on the layers below. The top goes on to detailed routing with that congestion,
 # which the router's own checker then judges.
-set congestion_args [expr {$::env(LEVEL) eq "top" ? {-congestion_iterations 20 -allow_congestion} : {-congestion_iterations 50}}]
+# With congestion left, the router also takes the clock trees' double-spacing rules off one net
+# at a time and starts its iterations again, which at the top never ended. The top's clock nets
+# are routed without them.
+set congestion_args {-congestion_iterations 50}
+set incremental_args {}
+if {$::env(LEVEL) eq "top"} {
+    set congestion_args {-congestion_iterations 10 -allow_congestion}
+    set incremental_args {-allow_congestion}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
 pin_access
 global_route {*}$congestion_args -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
@@ -33,14 +46,14 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::slew_margin_pct
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $report_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -max_passes 4
 repair_hold
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $report_dir/5_1_congestion_timing.rpt
 
 check_placement -verbose
 

@@ -1,5 +1,5 @@
 # continuous integration: every step runs, the summary line counts them
-CI_STEPS := ci-unit ci-function-partition ci-function-top ci-flow-partition ci-early-top
+CI_STEPS := ci-unit ci-function-partition ci-function-top ci-flow-partition ci-early-top ci-latency
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -24,3 +24,5 @@ ci-function-top:
 ci-flow-partition: ci-flow
 
 ci-early-top: early-top
+
+ci-latency: check-latency check-latency-selftest

@@ -82,3 +82,42 @@ serdes_clk 126.7 to 157.8 ps. Cells 78,671 (SLVT 997), cell area 11,813 um2.
 The worst setup path after global routing runs from ``u_residue.nonempty[2]`` through 20 levels of
 the read arbitration to ``u_macro/raddr_in[0]``, with the macro's 50 ps setup and its clock 78 ps
 ahead of the launching register.
+
+Detailed routing
+----------------
+
+``detailed_route`` on M2 to M6 took 3 h 28 min on eight threads (26 CPU hours, 25.7 GB at its
+peak). Violations after each iteration: 24,568, 3,695, 2,680, 91, 9, 9 and 0. Wire length
+407,702 um (M2 104,486, M3 205,029, M4 67,940, M5 29,250, M6 995 um), 794,131 vias. The first
+iteration alone took 55 minutes.
+
+Finishing
+---------
+
+``make final-partition``: filler and decap cells, netlist, extraction with the platform's OpenRCX
+rules and the GDS. Filler placement first stopped with ``[ERROR DPL-0050] No fillers found for
+LVTN``, since each gap needs fillers of its neighbours' Vt; the filler list now has all three Vt.
+Timing at SS on the extracted wires (flow report, the sign-off run times every corner itself):
+
+.. list-table:: pcs_partition after routing (SS, extracted, clocks propagated)
+   :header-rows: 1
+
+   * - Clock
+     - Register arrival (ps)
+     - Setup WNS (ps)
+     - Hold WNS at SS (ps)
+   * - core_clk
+     - 194.1 to 277.6, mean 246.1
+     - +98.6
+     - -8.6 (10 endpoints)
+   * - serdes_clk
+     - 79.8 to 83.3
+     - +576.9
+     - +35.5
+
+The clock wires estimated on M5 during the flow put core_clk's registers about 135 ps later than
+extraction does, so the repair after the tree and after global routing worked against a slower
+tree than was built. Hold was repaired at FF with the estimate; ten endpoints miss hold at SS on the
+extracted layout.
+
+.. image:: img/pcs_partition_route.png
