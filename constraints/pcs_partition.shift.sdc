@@ -70,10 +70,12 @@ set_output_delay {*}$serdes_outside -min 0 [get_ports {scan_out[5]}]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$serdes_outside 0 [get_ports serdes_rst_n]
 # The resets stay asynchronous in shift. With test_mode high they reach the reset registers
-# through the synchronizer bypass, so the same bound holds there and no hold check applies.
-# The bypass also joins them to the credit outputs through the gate that holds the credits in
-# reset; that path is timed from the input delay to the tester's output delay.
-set_max_delay 450 -ignore_clock_latency -from [get_ports {core_rst_n serdes_rst_n}] -to [all_registers]
+# through the synchronizer bypass, with no hold check. The tester drives them at 100 MHz and
+# the top bounds them at one core period, so the partition's bound is the same: the 450 ps of
+# the functional mode counts from the synchronizers, which the bypass skips. The bypass also
+# joins them to the credit outputs through the gate that holds the credits in reset; that path
+# is timed from the input delay to the tester's output delay.
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports {core_rst_n serdes_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {core_rst_n serdes_rst_n}]
 
 # clock domain crossings

@@ -1480,6 +1480,15 @@ the merge state and two units of drain remainder, which never make a credit agai
 port can stall in this way only if ``66 * C <= 62 * N + 65``, that is with C at most 1 (25G), 4 (50G)
 or 19 (100G), far below 10, 36 and 128.
 
+RTL freeze
+==========
+
+The RTL is frozen from commit 254df35 (RTL md5 bb7b7b84 for the partition and 4f0475fd for the top,
+taken over the ``md5sum`` lines of the files that ``designs/*.json`` list). The first routing and
+sign-off runs (P5 and T5) called for no change to it: their misses lie in the flow, the constraints
+and the floorplan. A later change to a file under ``rtl/`` names the report, review row or failing
+test that requires it, and reruns the bench, the coverage and the mutants of both levels.
+
 Implementation results
 ======================
 

@@ -9,33 +9,35 @@ physical lanes, 100GBASE-R as twenty on four). The top `dispur_pcs` holds eight 
 hardened partition `pcs_partition` in one row along the die edge, with the AHB-Lite register block,
 its register stations and the ingress retiming stage. The target is ASAP7 at 1.125 GHz.
 
-![pcs_partition after detailed placement](runs/img/pcs_partition_place.png)
+![pcs_partition after routing](runs/img/pcs_partition_route.png)
 
-The design is not signed off. Both levels are placed on their floorplans at 1.125 GHz; clock trees,
-routing, GDS and the full `signoff` runs are the next work. Figures below are from the runs in
-`runs/index.rst` (P: partition, T: top) and the testbench on the same RTL.
+The design is not signed off. The partition is routed with no router violation and has a GDS, and
+its first full `signoff` run (run P5) failed on the items listed in `signoff/pending`. The top has
+its own clock trunks and is in global routing on the partition's views (run T5); its routing, GDS and
+full sign-off run are not done. RTL freeze starts from commit 254df35 (specification, section RTL
+freeze). Figures below name the run that made them (`runs/index.rst`; P: partition, T: top) or the
+testbench run on the same RTL.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock | 1.125 GHz, setup met at SS with OCV | WNS -1.6 ps (partition), +85.2 ps (top) after placement, ideal clocks | P4, T3 |
-| SerDes word clock | 805.66 MHz | WNS +507.1 ps (partition), +576.3 ps (top) | P4, T3 |
-| AHB clock | 500 MHz | WNS +609.3 ps (top) | T3 |
-| setup / hold uncertainty | 27, 37, 60 ps / 5 ps | in the SDC of both levels; early sign-off check passes | `make ci` |
-| hold at FF | met | not measured (no clock tree yet); -3.3 ps on top input ports with ideal clocks | T3 |
-| max transition | 110 ps signal, 60 ps clock | in the SDC; not measured after routing | |
-| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | in the SDC from the mean clock arrival; early check passes | `make ci` |
-| outline | about 7:1, one row, 56% | die 1,223.9 x 174.7 um (7.01:1), partitions 149.0 x 166.6 um at 51.0% after placement | P3, P4 |
-| channels | 10 um at most | 2.16 um | T3 |
-| layers | M2-M6 partition, top to M7, M8-M9 power | set in the flow; not routed yet | |
-| SLVT share | 25% at most | 0.04% partition, 0.4% top | P4, T3 |
-| hold buffers | under 8% of cell area | not measured (no hold repair yet) | |
-| static IR drop | 3% per rail (1% partition, 2% top) | not measured | |
-| latency | 9 core cycles at most | FIFO write at core edge 8 (7 cycles after the ingress edge) in every mode | test=latency |
+| core clock | 1.125 GHz, setup met at SS with OCV | partition: met in `func` at every corner after extraction (sign-off), +98.6 ps at SS in the flow; top: +43.6 ps after its tree, flow estimate | P5, T5 |
+| SerDes word clock | 805.66 MHz | partition +576.9 ps at SS after extraction; top +49.3 ps after its tree | P5, T5 |
+| AHB clock | 500 MHz | +483.9 ps after the top's tree | T5 |
+| hold at FF | met | partition: met at every corner in sign-off; top: +4.4 ps after its tree (flow estimate) | P5, T5 |
+| max transition | 110 ps signal, 60 ps clock | partition: 624 pins over at SS, nearly all on tie-cell nets (wmask of the macros, reset synchronizer inputs); pending | P5 |
+| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | in the SDC from the mean clock arrival; partition passes its port budgets except one shift reset path (-15.7 ps, pending) | P5 |
+| outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um (6.80:1) with an 11 um north strip; partitions 149.0 x 166.6 um, 56.6% after the tree | T5, P5 |
+| channels | 10 um at most | 2.16 um | T5 |
+| layers | M2-M6 partition, top to M7, M8-M9 power | partition routed on M2-M6 (407,702 um of wire, none on M7) | P5 |
+| SLVT share | 25% at most | 0.9% partition after the tree, 1.1% top after its tree | P5, T5 |
+| hold buffers | under 8% of cell area | 3.9% partition after the tree; top 4,153 buffers, share not yet measured on the routed top | P5, T5 |
+| static IR drop | 3% per rail (1% partition, 2% top) | see `signoff/pending` | P5 |
+| latency | 9 core cycles at most | FIFO write at core cycle 8 in every mode (`make check-latency`) | test=latency |
 | throughput | 2.77 blocks per core cycle or more | 2.7776 | test=workload |
 | peak blocks per cycle | 4 | 4 | test=workload |
-| mutants | 26 of 30 caught, 14 of 20 in control | partition passes; top 22 of 30, listed in `signoff/pending` | `make ci`, top bench run |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches (partition RTL, all nine runs) | `signoff run --only coverage` |
-| partition size | plan 28,000 cells | 63,535 cells after synthesis, 68,272 after placement; FIFO_DEPTH 4 | P4 |
+| mutants | 26 of 30 caught, 14 of 20 in control | partition passes in its sign-off run; top 22 of 30, listed in `signoff/pending` | P5, top bench run |
+| coverage | 90% of lines and branches | partition RTL 99.8% / 99.6%; top RTL 99.7% / 99.4% | `signoff run --only coverage` |
+| partition size | plan 28,000 cells | 63,535 cells after synthesis, 77,571 after the tree and repair; FIFO_DEPTH 4 | P5 |
 
 ## Repository
 
