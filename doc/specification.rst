@@ -1531,7 +1531,20 @@ partition, T runs the top). The bench figures come from the testbench on the RTL
      - 0, 3 and 9 core cycles in 25G, 50G and 100G (test=latency)
    * - B0 forecast per level
      - under half of each cap
-     - not measured, it needs the routed databases
+     - partition after its tree: about 30 changes, 0.04% of the cells (``make check-metrics-partition``
+       on run P5's tree); routed levels not measured
+   * - partition after routing, sign-off timing
+     - setup and hold met at SS and FF
+     - func setup +92.8 ps at SS, hold +1.8 ps at FF and +14.2 ps at SS; shift setup -15.7 ps on one
+       reset path (run P5)
+   * - partition routing
+     - no violation
+     - 0 router violations, DRC and LVS pass, 407,702 um of wire on M2 to M6 (run P5)
+   * - top after its clock tree
+     - setup and hold met
+     - core_clk +43.6 ps setup, +4.4 ps hold, 4,153 hold buffers (flow estimate, run T5)
 
-Hold, transition, routing overflow, DRC, LVS and IR drop need the clock tree and routing, which no
-run has reached yet.
+The partition's remaining sign-off misses (parasitics, power and IR, slew on tie-cell nets, port
+buffers, one shift reset path, and the bench's check of ``ser_data`` during reset in gate-level
+runs) are listed with their cause in the sign-off pending list. The top has not reached detailed
+routing.

@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record. WNS and TNS are core_clk setup at SS and hold the
 worst core_clk hold (at SS with ideal clocks up to run T3, at FF with the clock tree from run P5 on),
-from the flow's own estimate at the last stage reached. Overflow is the global router's total, and
+from the flow's own estimate at the last stage reached, or from the sign-off run where a run
+reached it. Overflow is the global router's total, and
 DRC the detailed router's count of violations; n/r where the run did not reach that stage.
 
 .. list-table::
@@ -99,12 +100,12 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - p4_timing_closure.rst
    * - P5
      - pcs_partition
-     - global routing
-     - -0.0
-     - -0.000
-     - +6.0
+     - sign-off (failed)
+     - +92.8
      - 0
-     - n/r
+     - +1.8
+     - 0
+     - 0
      - 11,813
      - 149.0 x 166.6
      - p5_clock_tree_routing.rst

@@ -121,3 +121,35 @@ tree than was built. Hold was repaired at FF with the estimate; ten endpoints mi
 extracted layout.
 
 .. image:: img/pcs_partition_route.png
+
+Sign-off
+--------
+
+``signoff run signoff/pcs_partition.toml`` on the routed partition (commit 94fdbef's flow and the
+configuration of that commit), started 02:18 and still in its timing audit at the time of this
+record. Passed: lock, design, bench, coverage, mutants, size, structure, equiv, rtl, placement,
+macros, grid, routing (0 router violations), drc, lvs and corners; antenna is N/A (the kit has no
+antenna rules). Timing on signoff's own extraction: func setup +92.8 ps at SS, hold +1.8 ps at FF
+and +14.2 ps at SS, so A0 holds with its 5 ps uncertainty but 1.8 ps is under B0's extra 5 ps.
+
+Failed, each listed in ``signoff/pending``:
+
+- crossings: 32 crossings unlisted, because the final netlist names the write pointer's and the
+  underflow toggle's registers after their synchronizer's input
+  (``u_write_pointer_sync.data_in[2]``). The entry now names them.
+- parasitics, power and ir: "271 of 79673 loaded nets have no or partial parasitics (unrouted or
+  open?): ser_data[0], sts_underflow[6], ser_data[255] ..." and "the parasitics do not fit the
+  layout (pin ser_data[162]:8 not found)". Yosys names each output register after its port, so the
+  register ``ser_data[162]`` and the net ``ser_data[162]`` share a name and the SPEF node
+  ``ser_data[162]:8`` is ambiguous.
+- electrical: "slew/func/SS: 624 pins over; worst ...group_mask[0]/D 6.066 ns". 512 of them are
+  the macros' ``wmask_in``, the others constant inputs of the reset synchronizers, the packers and
+  the credit ports. One tie cell drives each group across the partition, and no stage of the flow
+  gives each load its own. "port_buffers: 68 ports meet logic with no buffer or pad".
+- slack: "setup/shift/SS: -0.01573 ns, core_rst_n to core_reset_root/D". With ``test_mode`` high
+  the port reaches the register through the synchronizer bypass, and the 450 ps bound counted the
+  input delay's reference latency as well. The shift constraints now bound it at one core period.
+- gatesim: all 18 runs fail within 2.6 ns ("word 90d65971 on a lane with no expected data" at
+  1.378 ns). The bench checks ``ser_data`` at every serdes edge while ``serdes_rst_n`` is low; the
+  reset reaches the output registers only through its synchronizer, so the RTL shows X there, which
+  the bench skips, and the netlists from random states show random words.
