@@ -11,8 +11,10 @@ its register stations and the ingress retiming stage. The target is ASAP7 at 1.1
 
 ![pcs_partition after routing](runs/img/pcs_partition_route.png)
 
-The design is not signed off. The partition is routed with no router violation and has a GDS, and
-its first full `signoff` run (run P5) failed on the items listed in `signoff/pending`. The top has
+The design is not signed off. The partition is routed with no router violation and has a GDS. Its
+first full `signoff` run (run P5) passed DRC, LVS, routing, equivalence, bench, coverage and mutants
+and failed on the items listed in `signoff/pending`; its last timing checks (clocks, sdc,
+constrained, exceptions) were still running when these figures were committed. The top has
 its own clock trunks and is in global routing on the partition's views (run T5); its routing, GDS and
 full sign-off run are not done. RTL freeze starts from commit 254df35 (specification, section RTL
 freeze). Figures below name the run that made them (`runs/index.rst`; P: partition, T: top) or the
