@@ -74,9 +74,9 @@ set_input_delay {*}$serdes_outside 0 [get_ports serdes_rst_n]
 # the top bounds them at one core period, so the partition's bound is the same: the 450 ps of
 # the functional mode counts from the synchronizers, which the bypass skips. The bypass also
 # joins them to the credit outputs through the gate that holds the credits in reset; that path
-# is timed from the input delay to the tester's output delay.
+# is timed from the input delay to the tester's output delay, hold included.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports {core_rst_n serdes_rst_n}] -to [all_registers]
-set_false_path -hold -from [get_ports {core_rst_n serdes_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n serdes_rst_n}] -to [all_registers]
 
 # clock domain crossings
 # The crossings keep their functional bound of one core period, and their hold check against

@@ -509,7 +509,8 @@ No port accepts a transfer while the logic behind it is in reset.
        outcome is allowed, and it cannot be accepted since no credit exists. Credits start only after a
        port is enabled.
    * - ``serdes_rst_n``
-     - ``ser_data`` is 0. Ingress accepts the blocks for credits already outstanding, and no new
+     - ``ser_data`` is 0 from the fourth ``serdes_clk`` edge after assertion (the reset's
+       synchronizer and three register stages); before that it keeps what the registers held. Ingress accepts the blocks for credits already outstanding, and no new
        credits are issued because no words are read. AHB accesses are answered normally.
      - ``ser_data`` stays 0 until the lane's FIFO holds two entries again. The entries that were in the
        FIFOs are lost, with at most one more entry written as the reset arrived, and the line resumes

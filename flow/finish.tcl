@@ -6,7 +6,7 @@ source $flow_dir/timing_report.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 
-read_db $result_dir/5_2_route.odb
+read_db $result_dir/5_3_eco.odb
 
 # Filler in every free site, decaps first. Each gap takes fillers of its neighbours' Vt, so
 # every Vt in use has its own.
@@ -19,6 +19,16 @@ foreach vt {L R SL} {
 filler_placement $fillers
 check_placement -verbose
 global_connect
+
+# Yosys names an output register after its port, and a net that has a register's name makes
+# the extracted parasitics ambiguous (node ser_data[162]:8), so such nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst [string map {[ \\[ ] \\]} $name]] eq "NULL"} continue
+    regexp {^([^\[]*)(.*)$} $name -> base index
+    $net rename ${base}_net$index
+}
 
 write_db $result_dir/6_final.odb
 write_def $result_dir/6_final.def

@@ -37,7 +37,7 @@ define run_stage
 	else tail -30 $(1); echo "  failed, see $(1)"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: FORCE kit grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
+.PHONY: FORCE kit eco-partition eco-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
 	early-partition check-floorplan-partition ci-flow synth-top place-top early-top check-floorplan-top
 
 # run-time copy of the kit's Liberty, uncompressed
@@ -123,8 +123,14 @@ $(PARTITION)/5_2_route.odb: $(PARTITION)/route.hash
 	$(call run_stage,$(PARTITION)/logs/5_2_route.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/detail_route.tcl)
 route-partition: $(PARTITION)/5_2_route.odb
 
-$(PARTITION)/final.hash: FORCE $(PARTITION)/5_2_route.odb
-	$(call content_hash,$(PARTITION)/5_2_route.odb flow/finish.tcl flow/gds.py flow/layout_image.py $(PARTITION_LATE_COMMON))
+$(PARTITION)/eco.hash: FORCE $(PARTITION)/5_2_route.odb
+	$(call content_hash,$(PARTITION)/5_2_route.odb flow/eco.tcl $(PARTITION_LATE_COMMON))
+$(PARTITION)/5_3_eco.odb: $(PARTITION)/eco.hash
+	$(call run_stage,$(PARTITION)/logs/5_3_eco.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/eco.tcl)
+eco-partition: $(PARTITION)/5_3_eco.odb
+
+$(PARTITION)/final.hash: FORCE $(PARTITION)/5_3_eco.odb
+	$(call content_hash,$(PARTITION)/5_3_eco.odb flow/finish.tcl flow/gds.py flow/layout_image.py $(PARTITION_LATE_COMMON))
 $(PARTITION)/6_final.odb: $(PARTITION)/final.hash
 	$(call run_stage,$(PARTITION)/logs/6_final.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/finish.tcl)
 	$(call run_stage,$(PARTITION)/logs/6_gds.log,klayout -b -r flow/gds.py -rd design=pcs_partition \
@@ -271,8 +277,14 @@ $(TOP)/5_2_route.odb: $(TOP)/route.hash
 	$(call run_stage,$(TOP)/logs/5_2_route.log,env $(TOP_LATE_ENV) openroad -no_init -no_splash -exit flow/detail_route.tcl)
 route-top: $(TOP)/5_2_route.odb
 
-$(TOP)/final.hash: FORCE $(TOP)/5_2_route.odb $(PARTITION)/6_final.gds
-	$(call content_hash,$(TOP)/5_2_route.odb $(PARTITION)/6_final.gds flow/finish.tcl flow/gds.py flow/layout_image.py $(TOP_LATE_COMMON))
+$(TOP)/eco.hash: FORCE $(TOP)/5_2_route.odb
+	$(call content_hash,$(TOP)/5_2_route.odb flow/eco.tcl $(TOP_LATE_COMMON))
+$(TOP)/5_3_eco.odb: $(TOP)/eco.hash
+	$(call run_stage,$(TOP)/logs/5_3_eco.log,env $(TOP_LATE_ENV) openroad -no_init -no_splash -exit flow/eco.tcl)
+eco-top: $(TOP)/5_3_eco.odb
+
+$(TOP)/final.hash: FORCE $(TOP)/5_3_eco.odb $(PARTITION)/6_final.gds
+	$(call content_hash,$(TOP)/5_3_eco.odb $(PARTITION)/6_final.gds flow/finish.tcl flow/gds.py flow/layout_image.py $(TOP_LATE_COMMON))
 $(TOP)/6_final.odb: $(TOP)/final.hash
 	$(call run_stage,$(TOP)/logs/6_final.log,env $(TOP_LATE_ENV) openroad -no_init -no_splash -exit flow/finish.tcl)
 	$(call run_stage,$(TOP)/logs/6_gds.log,klayout -b -r flow/gds.py -rd design=dispur_pcs \

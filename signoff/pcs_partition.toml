@@ -74,6 +74,11 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 3.500]
 
+[[timing.port]]
+name = ["core_rst_n", "serdes_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.0]            # tester reset through the synchronizer bypass, at the mean clock arrival
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

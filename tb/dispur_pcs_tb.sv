@@ -2093,17 +2093,30 @@ module dispur_pcs_tb;
   end
 
   // ser_data checker, one lane model per lane
+  // A serdes reset reaches the output registers at the fourth serdes_clk edge after assertion,
+  // through its synchronizer and three register stages. Until then a lane goes on sending what
+  // its registers hold: the line's data in a running lane, and at power-up X in the RTL and any
+  // value in a netlist, which the lane model, expecting nothing yet, must not take as data.
+  // After that ser_data must be 0 for as long as the reset lasts.
   initial begin
     longint errors_before;
+    int edges_in_reset;
+    edges_in_reset = 0;
     forever begin
       @(negedge serdes_clk);
+      edges_in_reset = serdes_rst_n === 1'b1 ? 0 : edges_in_reset + 1;
       for (int l = 0; l < 64; l++) begin
         bit [31:0] word;
+        if (serdes_rst_n !== 1'b1 && edges_in_reset <= 4 && lanes[l].expected.size() == 0) continue;
         if ($isunknown(ser_data[32*l+:32])) begin
           if (serdes_rst_n === 1'b1 && !serdes_in_reset) steps.fail($sformatf("ser_data lane %0d is unknown", l));
           continue;
         end
         word = ser_data[32*l+:32];
+        if (serdes_rst_n !== 1'b1 && edges_in_reset > 4 && word != 0) begin
+          steps.fail($sformatf("ser_data lane %0d is %08h during a serdes reset", l, word));
+          continue;
+        end
         errors_before = lanes[l].errors;
         void'(lanes[l].check(word, serdes_edge));
         if (lanes[l].errors != errors_before) steps.fail(lanes[l].last_error);
