@@ -122,13 +122,13 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - t4_top_clock_tree_trial.rst
    * - T5
      - dispur_pcs
-     - clock tree
-     - +43.6
-     - 0
-     - +4.4
-     - 157,322 (5.5 um strip)
+     - global routing
+     - -44.7
+     - -0.272
+     - +6.0
+     - 688 (157,322 on the 5.5 um strip)
      - n/r
-     - 3,746
+     - 3,799
      - 1,223.9 x 180.1
      - t5_top_trunks.rst
 

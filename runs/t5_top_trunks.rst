@@ -79,3 +79,35 @@ partitions' ``scan_out`` pins to their ports on the west edge, which the placeme
 buffered along a straight line, one buffer in each strip. Only M7 is free over a partition, and the
 router's layer assignment left them on M3. The top now globally routes with 20 congestion
 iterations and goes on to detailed routing with what remains.
+
+The first such run went on restarting its iterations: with congestion left, the router takes the
+clock trees' double-spacing rules off one net at a time ("Disabled NDR (to reduce congestion) for
+net: clknet_0_g_column\[0\].u_station.request_clk") and starts again. The top's clock nets are now
+routed without those rules, and the incremental passes after repair keep the congestion too. The
+global route then ended in 1 min 42 s with 688 overflowing segments (584 on M3) and 379,006 um of
+wire; the stage took 2,275 s, most of it in repair on global-route parasitics.
+
+.. list-table:: dispur_pcs after global routing and repair (flow estimate; setup SS, hold FF)
+   :header-rows: 1
+
+   * - Clock
+     - Register arrival at SS (ps)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - core_clk
+     - 733.8 to 933.4, mean 799.4
+     - -44.7 (17 endpoints)
+     - +6.0
+   * - serdes_clk
+     - no register of the top's own
+     - -86.8 (all 2,048 ser_data outputs)
+     - +453.6
+   * - ahb_hclk
+     - 74.9 to 174.8
+     - +458.3
+     - +8.3
+
+The serdes misses come from the partitions' clock pins arriving later on global-route parasitics
+than on the M5 estimate of the tree stage: with no register of its own, the top times ``ser_data``
+from the clock port, so the whole trunk and the partition's own tree count against the 435 ps
+output budget. Detailed routing followed (``make route-top``).
