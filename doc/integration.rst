@@ -41,9 +41,12 @@ same in A0 and B0.
      - constraints by mode (``func`` and ``shift``) for each level
      - chip timing, as the block's own constraints
 
-``make handoff`` builds the views of both revisions under ``build/handoff/``. The partition's LEF and
-its Liberty views at SS, TT and FF are also built during the flow under ``build/pcs_partition/views/``,
-where the top's flow reads them. Views built on the typical-only macro timing are estimates at the
+``make handoff`` copies the views of the A0 databases under ``build/handoff/A0/``, one folder a
+level; the B0 views follow with the B0 ECO. The partition's LEF and
+its Liberty views at SS, TT and FF are also built during the flow, each corner in a session of its
+own: from the placed partition under ``build/pcs_partition/views/`` for the top's floorplan and
+placement, and from the routed one under ``build/pcs_partition/final_views/`` for the top's clock
+tree, routing and sign-off. Views built on the typical-only macro timing are estimates at the
 macros, as the specification's section Residue memory states.
 
 Pin order

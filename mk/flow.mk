@@ -37,7 +37,7 @@ define run_stage
 	else tail -30 $(1); echo "  failed, see $(1)"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: FORCE kit eco-partition eco-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
+.PHONY: FORCE kit handoff eco-partition eco-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
 	early-partition check-floorplan-partition ci-flow synth-top place-top early-top check-floorplan-top
 
 # run-time copy of the kit's Liberty, uncompressed
@@ -304,3 +304,21 @@ check-floorplan-top: $(TOP)/4_2_place.odb
 # The top's early check runs on its netlist, so CI needs no partition layout for it.
 early-top: $(TOP)/synth.v
 	signoff run signoff/dispur_pcs.toml --early $(TOP)/synth.v --out $(TOP)/early
+
+# hand-off views of the A0 databases: GDS, LEF abstract, Liberty per corner, netlists with and
+# without supplies, SPEF and the constraints of each mode
+HANDOFF := build/handoff/A0
+handoff: $(PARTITION)/6_final.odb $(PARTITION)/final_views/pcs_partition.lef $(TOP)/6_final.odb
+	@mkdir -p $(HANDOFF)/pcs_partition $(HANDOFF)/dispur_pcs
+	cp $(PARTITION)/6_final.gds $(HANDOFF)/pcs_partition/pcs_partition.gds
+	cp $(PARTITION)/final_views/pcs_partition.lef $(PARTITION)/final_views/pcs_partition_*.lib $(HANDOFF)/pcs_partition/
+	cp $(PARTITION)/6_final.v $(HANDOFF)/pcs_partition/pcs_partition.v
+	cp $(PARTITION)/6_final_pg.v $(HANDOFF)/pcs_partition/pcs_partition_pg.v
+	cp $(PARTITION)/6_final.spef $(HANDOFF)/pcs_partition/pcs_partition.spef
+	cp constraints/pcs_partition.func.sdc constraints/pcs_partition.shift.sdc $(HANDOFF)/pcs_partition/
+	cp $(TOP)/6_final.gds $(HANDOFF)/dispur_pcs/dispur_pcs.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/dispur_pcs/dispur_pcs.v
+	cp $(TOP)/6_final_pg.v $(HANDOFF)/dispur_pcs/dispur_pcs_pg.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/dispur_pcs/dispur_pcs.spef
+	cp constraints/dispur_pcs.func.sdc constraints/dispur_pcs.shift.sdc $(HANDOFF)/dispur_pcs/
+	@ls $(HANDOFF)/*
