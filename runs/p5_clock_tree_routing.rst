@@ -153,3 +153,11 @@ Failed, each listed in ``signoff/pending``:
   1.378 ns). The bench checks ``ser_data`` at every serdes edge while ``serdes_rst_n`` is low; the
   reset reaches the output registers only through its synchronizer, so the RTL shows X there, which
   the bench skips, and the netlists from random states show random words.
+
+After the run
+-------------
+
+The bench now lets a lane that expects no data send anything until the fourth serdes edge of a
+reset and requires 0 after it (interface, section Resets). ``signoff run --only gatesim`` on the
+same netlists then passed all 18 runs (synthesized and final netlist, three random starts each,
+582 s).
