@@ -1531,8 +1531,8 @@ partition, T runs the top). The bench figures come from the testbench on the RTL
      - 0, 3 and 9 core cycles in 25G, 50G and 100G (test=latency)
    * - B0 forecast per level
      - under half of each cap
-     - partition after its tree: about 30 changes, 0.04% of the cells (``make check-metrics-partition``
-       on run P5's tree); routed levels not measured
+     - partition after routing: 137 changes, 0.17% of the cells (79 hold endpoints under 5 ps at FF,
+       58 nets over 85 ps at SS; ``make check-metrics-partition`` on run P5); top not measured
    * - partition after routing, sign-off timing
      - setup and hold met at SS and FF
      - func setup +92.8 ps at SS, hold +1.8 ps at FF and +14.2 ps at SS; shift setup -15.7 ps on one

@@ -161,3 +161,12 @@ The bench now lets a lane that expects no data send anything until the fourth se
 reset and requires 0 after it (interface, section Resets). ``signoff run --only gatesim`` on the
 same netlists then passed all 18 runs (synthesized and final netlist, three random starts each,
 582 s).
+
+Own checks on the routed partition (run P5's database, sign-off's extracted parasitics):
+
+- ``make check-scan-partition``: all six chains shift (2,803 to 2,804 flops on core_clk in chains 0
+  to 4, 397 on serdes_clk in chain 5), 14,415 scan flops, 92 plain flops in synchronizers.
+- ``make check-metrics-partition``: SLVT 997 of 78,671 cells (1.27%), hold buffers 5,531 cells and
+  548.9 of 11,812.7 um2 (4.65%), utilization 57.05%. B0 forecast: 79 endpoints under 5 ps of hold
+  slack at FF and 58 signal nets over 85 ps at SS, 137 changes or 0.17% of the cells against the
+  4% cap.

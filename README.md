@@ -28,12 +28,13 @@ testbench run on the same RTL.
 | hold at FF | met | partition: met at every corner in sign-off; top: +4.4 ps after its tree (flow estimate) | P5, T5 |
 | max transition | 110 ps signal, 60 ps clock | partition: 624 pins over at SS, nearly all on tie-cell nets (wmask of the macros, reset synchronizer inputs); pending | P5 |
 | I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | in the SDC from the mean clock arrival; partition passes its port budgets except one shift reset path (-15.7 ps, pending) | P5 |
-| outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um (6.80:1) with an 11 um north strip; partitions 149.0 x 166.6 um, 56.6% after the tree | T5, P5 |
+| outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um (6.80:1) with an 11 um north strip; partitions 149.0 x 166.6 um, 57.05% after routing | T5, P5 |
 | channels | 10 um at most | 2.16 um | T5 |
 | layers | M2-M6 partition, top to M7, M8-M9 power | partition routed on M2-M6 (407,702 um of wire, none on M7) | P5 |
-| SLVT share | 25% at most | 0.9% partition after the tree, 1.1% top after its tree | P5, T5 |
-| hold buffers | under 8% of cell area | 3.9% partition after the tree; top 4,153 buffers, share not yet measured on the routed top | P5, T5 |
+| SLVT share | 25% at most | 1.27% partition after routing (`make check-metrics-partition`), 1.1% top after its tree | P5, T5 |
+| hold buffers | under 8% of cell area | 4.65% partition after routing; top 4,153 buffers, share not yet measured on the routed top | P5, T5 |
 | static IR drop | 3% per rail (1% partition, 2% top) | see `signoff/pending` | P5 |
+| B0 forecast | under 4% of instances changed | partition 137 changes (0.17%): 79 hold endpoints under 5 ps at FF, 58 nets over 85 ps at SS; top not measured | P5 |
 | latency | 9 core cycles at most | FIFO write at core cycle 8 in every mode (`make check-latency`) | test=latency |
 | throughput | 2.77 blocks per core cycle or more | 2.7776 | test=workload |
 | peak blocks per cycle | 4 | 4 | test=workload |
