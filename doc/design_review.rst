@@ -119,8 +119,8 @@ Plan review
      - ``scripts/design_metrics.tcl`` (``make check-metrics-partition``, ``check-metrics-top``: the
        B0 forecast of each level, endpoints under 5 ps of hold slack at FF and nets over 85 ps at SS,
        against the 4% cap), and ``flow/top_clock.tcl``, which sets the top's column registers 30 ps
-       after the partitions' registers at SS. On the partition after its clock tree the forecast is
-       about 30 changes, 0.04% of the cells. The routed figures of both levels are not measured yet.
+       after the partitions' registers at SS. On the routed partition (run P5) the forecast is 137
+       changes, 0.17% of the cells. The top's is not measured yet.
    * - R11
      - serious
      - The floorplan stacks 2.5 + 124 + 5.5 = 132 um on a 130 um die, and 28,000 cells at depth 5 need
