@@ -72,11 +72,12 @@ SIGNOFF PASS at every level signs the design off. `make model` also needs Rumur 
 |---|---|
 | `make ci` | the test command: FIFO unit bench, sign-off function checks of both levels (lock, design, bench, and coverage and mutants at the partition), the partition flow through global placement with the early sign-off check and the floorplan check, the early check of the top, and the latency check with its self-test |
 | `make place-partition`, `make place-top` | synthesis, floorplan, power grid and placement of each level, with a database per stage |
-| `make cts-partition`, `global-route-partition`, `route-partition`, `final-partition` | clock tree and repair, global routing and repair, detailed routing, then filler, netlist, extraction and GDS (`build/pcs_partition/6_final.gds`) |
+| `make cts-partition`, `global-route-partition`, `route-partition`, `eco-partition`, `final-partition` | clock tree and repair, global routing and repair, detailed routing, the routed-database ECO (a tie cell per constant pin, input port buffers), then filler, netlist, extraction and GDS (`build/pcs_partition/6_final.gds`) |
 | `make final-views-partition` | LEF abstract and Liberty at SS, TT and FF of the routed partition, one corner a session |
-| `make cts-top`, `global-route-top`, `route-top`, `final-top` | the same stages for the top on the partition's routed views (`TOP_VIEWS=` names other views) |
+| `make cts-top`, `global-route-top`, `route-top`, `eco-top`, `final-top` | the same stages for the top on the partition's routed views (`TOP_VIEWS=` names other views) |
 | `signoff run signoff/pcs_partition.toml`, `signoff run signoff/dispur_pcs.toml` | the full sign-off of each level |
 | `make check-sim` | own simulation checks: scan shift through every chain at both levels, four-state reset check, ingress-to-FIFO latency, each with a self-test |
 | `make check-layout` | own layout checks: flat timing across the levels in sta, SLVT and hold-buffer shares, utilization, aspect, channels and the B0 forecast, each with a self-test |
+| `make handoff` | the A0 views of both levels under `build/handoff/A0` |
 | `make model` | the Murphi models (outside CI) |
 | `make test-unit` | the lane FIFO at depths 3, 4 and 5 |
