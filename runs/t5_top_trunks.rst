@@ -111,3 +111,10 @@ The serdes misses come from the partitions' clock pins arriving later on global-
 than on the M5 estimate of the tree stage: with no register of its own, the top times ``ser_data``
 from the clock port, so the whole trunk and the partition's own tree count against the 435 ps
 output budget. Detailed routing followed (``make route-top``).
+
+The worst core_clk path after global routing runs from the register bus's ``bus_request_address[14]``
+through 17 cells to ``bus_response_data[71]`` (arrival 1,722.8 ps against 1,678.1 ps required). Four
+of its cells are HB1xp67 delay cells that repair on global-route parasitics used as wire buffers
+(``wire22961``, ``wire22960``, ``wire22900``, ``wire22899``, 41 to 48 ps each): the global-route stage
+frees the hold cells before its slew repair instead of just before hold repair. That is a flow fault
+for the next pass, together with a faster ``serdes_clk`` trunk.
