@@ -12,20 +12,22 @@ its register stations and the ingress retiming stage. The target is ASAP7 at 1.1
 ![pcs_partition after routing](runs/img/pcs_partition_route.png)
 
 The design is not signed off. The partition is routed with no router violation and has a GDS. Its
-first full `signoff` run (run P5) passed DRC, LVS, routing, equivalence, bench, coverage and mutants
-and failed on the items listed in `signoff/pending`; its last timing checks (clocks, sdc,
-constrained, exceptions) were still running when these figures were committed. The top has
-its own clock trunks and is in global routing on the partition's views (run T5); its routing, GDS and
-full sign-off run are not done. RTL freeze starts from commit 254df35 (specification, section RTL
-freeze). Figures below name the run that made them (`runs/index.rst`; P: partition, T: top) or the
-testbench run on the same RTL.
+first full `signoff` run (run P5) ended SIGNOFF FAIL: 19 checks passed, DRC, LVS, routing,
+equivalence, bench, coverage and mutants among them, and gatesim, crossings, power, ir, parasitics,
+slack, electrical, sdc, constrained and record failed. The bench fault behind gatesim is fixed and
+the gate-level runs pass; the fixes for the others (a routed-database ECO for tie cells and port
+buffers, net names, constraints) are committed and listed in `signoff/pending` until a rerun. The
+top has its own clock trunks and is globally routed on the partition's views (run T5); its detailed
+routing, GDS and full sign-off run are not done. RTL freeze starts from commit 254df35
+(specification, section RTL freeze). Figures below name the run that made them (`runs/index.rst`;
+P: partition, T: top) or the testbench run on the same RTL.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock | 1.125 GHz, setup met at SS with OCV | partition: met in `func` at every corner after extraction (sign-off), +98.6 ps at SS in the flow; top: +43.6 ps after its tree, flow estimate | P5, T5 |
-| SerDes word clock | 805.66 MHz | partition +576.9 ps at SS after extraction; top +49.3 ps after its tree | P5, T5 |
-| AHB clock | 500 MHz | +483.9 ps after the top's tree | T5 |
-| hold at FF | met | partition: met at every corner in sign-off; top: +4.4 ps after its tree (flow estimate) | P5, T5 |
+| core clock | 1.125 GHz, setup met at SS with OCV | partition: +92.8 ps in `func` at SS after extraction (sign-off); top: -44.7 ps on 17 register-bus endpoints after global routing, flow estimate | P5, T5 |
+| SerDes word clock | 805.66 MHz | partition +576.9 ps at SS after extraction (flow); top -86.8 ps on every `ser_data` output after global routing, since the trunk counts against the 435 ps budget | P5, T5 |
+| AHB clock | 500 MHz | +458.3 ps after the top's global routing | T5 |
+| hold at FF | met | partition: +1.8 ps at FF, +14.2 ps at SS in sign-off; top: +6.0 ps after global routing (flow estimate) | P5, T5 |
 | max transition | 110 ps signal, 60 ps clock | partition: 624 pins over at SS, nearly all on tie-cell nets (wmask of the macros, reset synchronizer inputs); pending | P5 |
 | I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | in the SDC from the mean clock arrival; partition passes its port budgets except one shift reset path (-15.7 ps, pending) | P5 |
 | outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um (6.80:1) with an 11 um north strip; partitions 149.0 x 166.6 um, 57.05% after routing | T5, P5 |
