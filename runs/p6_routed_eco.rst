@@ -1,0 +1,20 @@
+P6: routed-database ECO of the partition
+========================================
+
+Commit 91bcd95, ``make eco-partition`` on run P5's routed database, eight threads. It answers two
+misses of P5's sign-off run: one tie cell of each kind drove every constant pin of the partition
+(``wmask_in`` of the eight macros, the reset synchronizers' inputs, constant register inputs),
+with up to 6 ns of transition, and 68 input ports reached logic with no buffer.
+
+``flow/eco.tcl``::
+
+    [INFO RSZ-0042] Inserted 522 tie TIEHIx1_ASAP7_75t_L instances.
+    [INFO RSZ-0042] Inserted 135 tie TIELOx1_ASAP7_75t_L instances.
+    [INFO RSZ-0027] Inserted 76 BUFx4_ASAP7_75t_R input buffers.
+    max displacement            4.5 u
+    eco: 975 nets to route again
+
+Detailed routing then ran over the whole partition again, with the untouched wires in place. Its
+first iteration took 57 minutes and left 1,916 violations, against 24,568 after the first iteration
+of run P5. The run record is continued below with the routing's end, the extraction and the
+sign-off rerun, as far as they were reached.
