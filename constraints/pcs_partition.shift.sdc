@@ -67,8 +67,10 @@ set_output_delay {*}$serdes_outside -max 3500 [get_ports {scan_out[5]}]
 set_output_delay {*}$serdes_outside -min 0 [get_ports {scan_out[5]}]
 
 # asynchronous resets
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$serdes_outside 0 [get_ports serdes_rst_n]
+set_input_delay {*}$core_outside -max 100 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$serdes_outside -max 100 [get_ports serdes_rst_n]
+set_input_delay {*}$serdes_outside -min 0 [get_ports serdes_rst_n]
 # The resets stay asynchronous in shift. With test_mode high they reach the reset registers
 # through the synchronizer bypass, with no hold check. The tester drives them at 100 MHz and
 # the top bounds them at one core period, so the partition's bound is the same: the 450 ps of

@@ -77,7 +77,7 @@ output_ns = [0.0, 3.500]
 [[timing.port]]
 name = ["core_rst_n", "serdes_rst_n"]
 modes = ["shift"]
-input_ns = [0.0, 0.0]            # tester reset through the synchronizer bypass, at the mean clock arrival
+input_ns = [0.0, 0.100]          # tester reset through the synchronizer bypass
 
 [[inserted]]
 hold = { scan_en = 0 }
