@@ -122,7 +122,7 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - t4_top_clock_tree_trial.rst
    * - T5
      - dispur_pcs
-     - global routing
+     - detailed routing (running)
      - -44.7
      - -0.272
      - +6.0
@@ -131,6 +131,17 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - 3,799
      - 1,223.9 x 180.1
      - t5_top_trunks.rst
+   * - P6
+     - pcs_partition
+     - ECO detailed routing (running)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 1,916 after the first iteration
+     - n/r
+     - 149.0 x 166.6
+     - p6_routed_eco.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and

@@ -118,3 +118,10 @@ of its cells are HB1xp67 delay cells that repair on global-route parasitics used
 (``wire22961``, ``wire22960``, ``wire22900``, ``wire22899``, 41 to 48 ps each): the global-route stage
 frees the hold cells before its slew repair instead of just before hold repair. That is a flow fault
 for the next pass, together with a faster ``serdes_clk`` trunk.
+
+Detailed routing
+----------------
+
+``make route-top`` on the globally routed top, six threads, started at 02:58. Violations after each
+iteration: 22,259 after the first (31 minutes) and 9,937 after the second. The third was running
+when this record was written, and the top has no GDS yet.
