@@ -47,6 +47,17 @@ for {set index 0} {$index < $partition_count} {incr index} {
     place_macro -macro_name u_part$index -location [list [expr {$first_x + $index * $step}] $south_strip] -orientation R0
 }
 
+# The grid gives the rails on the core's edge no via stack, and the cells of the bottom row
+# read 13.56% of drop on their VSS rail in run T7's sign-off. The rows along the core's south
+# and north edges are blocked for placement, so that every rail that feeds a cell lies inside
+# the core. Removing those rows instead made the placement check fail on the top row of every
+# retiming fence (DPL-0008).
+set core [$block getCoreArea]
+set edge_row [ord::microns_to_dbu $row_height]
+foreach {low high} [list [$core yMin] [expr {[$core yMin] + $edge_row}] [expr {[$core yMax] - $edge_row}] [$core yMax]] {
+    odb::dbBlockage_create $block [$core xMin] $low [$core xMax] $high
+}
+
 # Rows stay only in the strips and the west region, and end a row halo short of the partitions'
 # edges. The channels between partitions carry routing alone.
 tapcell -distance $tap_distance \

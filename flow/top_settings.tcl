@@ -34,8 +34,10 @@ set clock_pin_layer M7
 set west_pin_layer M4
 
 # power: M7 straps on the partitions' M6 pins, an M8 and M9 mesh, bumps on M9
-set bump_pitch 50.0
-set bump_size 16.0
+# On run T7's layout with the denser mesh, bumps at 50 um read 2.33% of drop on VDD at the
+# partitions, and at 35 um with 20 um pads 1.48% on VDD and 1.66% on VSS (the top's share is 2%).
+set bump_pitch 35.0
+set bump_size 20.0
 
 # scan
 set core_scan_chains {48 49 50}
