@@ -26,6 +26,7 @@ set cts_repair_args {}
 set ::register_delay_after_partitions 30.0
 set ::chain_cell_estimate 25.0
 set ::column_tree_estimate 80.0
+set ::gated_tree_estimate 170.0
 
 proc dbu {value} {
     return [ord::microns_to_dbu $value]
@@ -141,45 +142,42 @@ proc register_column {inst} {
     return $column
 }
 
-proc chain_cells {column} {
+# A chain is named by its prefix, core_clk_column_N or core_clk_gates_N. Its cells count up from
+# the net that it drives, so the highest index takes the tap.
+proc chain_cells {prefix} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp "^core_clk_column_${column}_delay_(\[0-9\]+)\$" [$inst getName] -> index]} {
+        if {[regexp "^${prefix}_delay_(\[0-9\]+)\$" [$inst getName] -> index]} {
             lappend cells [list $index $inst]
         }
     }
     return [lsort -integer -index 0 $cells]
 }
 
-# A chain cell at the head of a column's chain, right after the tap.
-proc add_chain_cell {column} {
+# a chain cell between the tap and the chain's head
+proc add_chain_cell {prefix} {
     global chain_cell
-    set tap_net [dict get $::column_taps $column]
-    set cells [chain_cells $column]
-    set index [expr {[llength $cells] ? [lindex $cells end 0] + 1 : 0}]
-    set head_net [new_clock_net core_clk_column_${column}_chain_$index]
-    foreach iterm [$tap_net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
-        $iterm disconnect
-        $iterm connect $head_net
-    }
+    set tap_net [dict get $::chain_taps $prefix]
+    lassign [lindex [chain_cells $prefix] end] index head
+    incr index
+    set head_net [new_clock_net ${prefix}_chain_$index]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $head_net
     lassign [driver_location $tap_net] x y
-    set inst [new_clock_cell $chain_cell core_clk_column_${column}_delay_$index $x $y]
-    connect_cell $inst $tap_net $head_net
+    connect_cell [new_clock_cell $chain_cell ${prefix}_delay_$index $x $y] $tap_net $head_net
 }
 
-# The chain cell at the head is taken out and the tap drives what it drove.
-proc remove_chain_cell {column} {
-    set tap_net [dict get $::column_taps $column]
-    lassign [lindex [chain_cells $column] end] index inst
-    set head_net [[$inst findITerm Y] getNet]
+# the head cell is taken out and the tap drives the next one
+proc remove_chain_cell {prefix} {
+    set tap_net [dict get $::chain_taps $prefix]
+    lassign [lindex [chain_cells $prefix] end] index head
+    set head_net [[$head findITerm Y] getNet]
     foreach iterm [$head_net getITerms] {
         if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
         $iterm disconnect
         $iterm connect $tap_net
     }
-    odb::dbInst_destroy $inst
+    odb::dbInst_destroy $head
     set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $head_net]
     odb::dbNet_destroy $head_net
 }
@@ -200,43 +198,65 @@ proc before_clock_tree {} {
         puts "clock $clock_name: trunk to [llength $taps] partition pins at y = $y um"
     }
 
-    # core_clk's registers move from the port to their column's chain
+    # Each column has two chains from its tap: one to the registers on the column net and one
+    # to the clock gates on the gate net. The gated registers sit a gate and a tree further
+    # down, about 90 ps at SS, and with one chain for both the retiming registers came out 43 ps
+    # ahead of the top's mean arrival, where the port skew limit is 44.4 ps (run T7's sign-off).
     set port_net [[$block findBTerm core_clk] getNet]
+    set ::chain_taps {}
+    set ::chain_registers {}
     set column_nets {}
     foreach {name tap_net} [dict get $::clock_taps core_clk] {
         regexp {u_part([0-9]+)$} $name -> column
         dict set ::column_taps $column $tap_net
-        set column_net [odb::dbNet_create $block core_clk_column_$column]
-        $column_net setSigType CLOCK
-        dict set column_nets $column $column_net
-        lassign [driver_location $tap_net] x y
-        set first [new_clock_cell $chain_cell core_clk_column_${column}_delay_0 $x $y]
-        connect_cell $first $tap_net $column_net
+        foreach kind {column gates} {
+            set prefix core_clk_${kind}_$column
+            set net [odb::dbNet_create $block $prefix]
+            $net setSigType CLOCK
+            dict set column_nets $prefix $net
+            dict set ::chain_taps $prefix $tap_net
+            dict set ::chain_registers $prefix {}
+            lassign [driver_location $tap_net] x y
+            connect_cell [new_clock_cell $chain_cell ${prefix}_delay_0 $x $y] $tap_net $net
+        }
     }
     set moved 0
     set ::column_bounds [column_bounds]
     foreach iterm [$port_net getITerms] {
-        set name [[$iterm getInst] getName]
-        if {[string match core_clk_trunk* $name]} continue
-        set column [register_column [$iterm getInst]]
+        set inst [$iterm getInst]
+        if {[string match core_clk_trunk* [$inst getName]]} continue
+        set column [register_column $inst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set prefix core_clk_gates_$column
+            foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[[$sink getMTerm] getIoType] eq "INPUT"} {
+                    dict lappend ::chain_registers $prefix [[$sink getInst] getName]
+                }
+            }
+        } else {
+            set prefix core_clk_column_$column
+            dict lappend ::chain_registers $prefix [$inst getName]
+        }
         $iterm disconnect
-        $iterm connect [dict get $column_nets $column]
+        $iterm connect [dict get $column_nets $prefix]
         incr moved
     }
-    puts "clock core_clk: $moved register and clock gate pins on [dict size $column_nets] column nets"
+    puts "clock core_clk: $moved register and clock gate pins on [dict size $column_nets] column and gate nets"
 
-    # initial chains from the estimate of a chain cell and a column tree
+    # initial chains from the estimate of a chain cell, a column tree and a gate
     set insertion [partition_insertion_delay core_clk]
-    set cells [expr {max(1, round(($insertion + $::register_delay_after_partitions - $::column_tree_estimate) / $::chain_cell_estimate))}]
-    dict for {column tap_net} $::column_taps {
+    set target [expr {$insertion + $::register_delay_after_partitions}]
+    dict for {prefix tap_net} $::chain_taps {
+        set tree [expr {[string match *gates* $prefix] ? $::gated_tree_estimate : $::column_tree_estimate}]
+        set cells [expr {max(1, round(($target - $tree) / $::chain_cell_estimate))}]
         for {set i 1} {$i < $cells} {incr i} {
-            add_chain_cell $column
+            add_chain_cell $prefix
         }
+        puts "clock core_clk: $prefix starts with $cells chain cells"
     }
-    puts "clock core_clk: $cells chain cells a column to start"
 
-    # the tree builder makes the column trees, the AHB clock and every gated net
-    set nets [dict values [dict map {column net} $column_nets {$net getName}]]
+    # the tree builder makes the column and gate trees, the AHB clock and every gated net
+    set nets [dict keys $column_nets]
     lappend nets ahb_hclk
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -283,58 +303,94 @@ proc mean_arrival {pins} {
     return [expr {$sum / $count}]
 }
 
-proc column_register_pins {} {
-    set block [ord::get_db_block]
+proc chain_register_pins {} {
+    set prefix_of {}
+    dict for {prefix names} $::chain_registers {
+        foreach name $names {
+            dict set prefix_of $name $prefix
+        }
+    }
     set pins {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell ref_name] eq "pcs_partition"} continue
-        dict lappend pins [register_column [sta::sta_to_db_inst $cell]] $pin
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        if {[dict exists $prefix_of [$inst getName]]} {
+            dict lappend pins [dict get $prefix_of [$inst getName]] $pin
+        }
     }
     return $pins
 }
 
 # the chain's cells stand at their tap
-proc place_chain {column} {
-    lassign [driver_location [dict get $::column_taps $column]] x y
-    foreach cell [chain_cells $column] {
+proc place_chain {prefix} {
+    lassign [driver_location [dict get $::chain_taps $prefix]] x y
+    foreach cell [chain_cells $prefix] {
         [lindex $cell 1] setLocation [dbu $x] [dbu $y]
     }
 }
 
-# Each column's chain grows or shrinks by one cell at a time until its registers arrive within
-# half a cell of the target.
+proc chain_gaps {insertion} {
+    estimate_parasitics -placement
+    set register_pins [chain_register_pins]
+    set gaps {}
+    dict for {prefix tap_net} $::chain_taps {
+        regexp {_([0-9]+)$} $prefix -> column
+        set pin [get_pins u_part$column/core_clk]
+        set target [expr {[get_property $pin arrival_max_rise] + $insertion + $::register_delay_after_partitions}]
+        set arrival [mean_arrival [dict get $register_pins $prefix]]
+        dict set gaps $prefix [list [expr {$target - $arrival}] $arrival $target]
+    }
+    return $gaps
+}
+
+# Each chain grows or shrinks by one cell at a time until its registers arrive within half a
+# cell of the target. The head cell's drive strength then trims what is left.
 proc after_clock_tree {} {
+    global chain_cell
     set insertion [partition_insertion_delay core_clk]
-    dict for {column tap_net} $::column_taps {
-        place_chain $column
+    dict for {prefix tap_net} $::chain_taps {
+        place_chain $prefix
     }
     for {set round 0} {$round < 30} {incr round} {
-        estimate_parasitics -placement
         set changed 0
-        set register_pins [column_register_pins]
-        dict for {column tap_net} $::column_taps {
-            set pin [get_pins u_part$column/core_clk]
-            set target [expr {[get_property $pin arrival_max_rise] + $insertion + $::register_delay_after_partitions}]
-            set arrival [mean_arrival [dict get $register_pins $column]]
-            set gap [expr {$target - $arrival}]
+        dict for {prefix entry} [chain_gaps $insertion] {
+            set gap [lindex $entry 0]
             if {$gap > $::chain_cell_estimate / 2} {
-                add_chain_cell $column
+                add_chain_cell $prefix
                 incr changed
-            } elseif {$gap < -$::chain_cell_estimate / 2 && [llength [chain_cells $column]] > 1} {
-                remove_chain_cell $column
+            } elseif {$gap < -$::chain_cell_estimate / 2 && [llength [chain_cells $prefix]] > 1} {
+                remove_chain_cell $prefix
                 incr changed
             }
-            dict set ::column_report $column [format "column %d: partition registers %.1f ps, top registers %.1f ps, target %.1f ps, %d chain cells" \
-                $column [expr {$target - $::register_delay_after_partitions}] $arrival $target [llength [chain_cells $column]]]
         }
         if {$changed == 0} break
     }
-    dict for {column line} $::column_report {
-        puts "clock core_clk $line"
-    }
     if {$changed} {
         error "core_clk chains did not settle in 30 rounds"
+    }
+
+    set best {}
+    foreach size {2 3 4 5} {
+        set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+        dict for {prefix tap_net} $::chain_taps {
+            [lindex [chain_cells $prefix] end 1] swapMaster $master
+        }
+        dict for {prefix entry} [chain_gaps $insertion] {
+            set gap [expr {abs([lindex $entry 0])}]
+            if {![dict exists $best $prefix] || $gap < [lindex [dict get $best $prefix] 0]} {
+                dict set best $prefix [list $gap $master]
+            }
+        }
+    }
+    dict for {prefix entry} $best {
+        [lindex [chain_cells $prefix] end 1] swapMaster [lindex $entry 1]
+    }
+    dict for {prefix entry} [chain_gaps $insertion] {
+        lassign $entry gap arrival target
+        regexp {_([0-9]+)$} $prefix -> column
+        puts [format "clock core_clk %s: partition registers %.1f ps, top registers %.1f ps, target %.1f ps, %d chain cells, head %s" \
+            $prefix [expr {$target - $::register_delay_after_partitions}] $arrival $target \
+            [llength [chain_cells $prefix]] [[[lindex [chain_cells $prefix] end 1] getMaster] getName]]
     }
 
     # Repair keeps off the trunks, taps and chains, which are balanced as they stand.
