@@ -17,6 +17,10 @@ set_clock_uncertainty -hold 5 [get_clocks ahb_hclk]
 set_case_analysis 1 [get_ports scan_en]
 # the tester drives the synchronized resets directly while test_mode is high
 set_case_analysis 1 [get_ports test_mode]
+# The last station has no east neighbour, so its east clock gate's enable is tied low and the
+# timer takes the gate's output as constant, whatever its test enable. With scan_en high the
+# gate passes the clock, so the enable is held at 1 here and the 32 east registers are timed.
+set_case_analysis 1 [get_pins {g_column[7].u_station.u_east_gate.u_cell/ENA}]
 
 # electrical limits
 set_max_transition 110 [current_design]

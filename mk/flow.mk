@@ -264,9 +264,11 @@ TOP_LATE_COMMON := flow/kit.tcl flow/top_settings.tcl flow/repair.tcl flow/timin
 
 $(TOP)/cts.hash: FORCE $(TOP)/4_2_place.odb $(TOP_VIEWS)/pcs_partition.lef
 	$(call content_hash,$(TOP)/4_2_place.odb $(TOP_VIEWS)/pcs_partition_SS.lib $(TOP_VIEWS)/pcs_partition_FF.lib \
-	    flow/cts.tcl flow/top_clock.tcl $(TOP_LATE_COMMON))
+	    flow/cts.tcl flow/top_clock.tcl flow/shift_repair.tcl constraints/dispur_pcs.shift.sdc $(TOP_LATE_COMMON))
 $(TOP)/5_cts.odb: $(TOP)/cts.hash
 	$(call run_stage,$(TOP)/logs/5_cts.log,env $(TOP_LATE_ENV) openroad -no_init -no_splash -exit flow/cts.tcl)
+	$(call run_stage,$(TOP)/logs/5_cts_shift.log,env $(TOP_LATE_ENV) SHIFT_SDC_FILE=constraints/dispur_pcs.shift.sdc \
+	    openroad -no_init -no_splash -exit flow/shift_repair.tcl)
 	@cat $(TOP)/reports/5_cts.tree_final.txt $(TOP)/reports/5_cts.summary.txt
 cts-top: $(TOP)/5_cts.odb
 
