@@ -32,5 +32,23 @@ if {$::env(VIEW_SPEF) ne ""} {
 
 write_timing_model -library_name pcs_partition_$corner $view_dir/pcs_partition_$corner.lib
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/pcs_partition.lef
+    set lef $view_dir/pcs_partition.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # Each obstruction covers the whole outline. The routed partition's metal reaches 11 nm
+    # past the placed one's, and the top keeps the abstract that it was floorplanned with, so
+    # every view must give the same obstructions.
+    set file [open $lef]
+    set abstract [read $file]
+    close $file
+    set obstructions [string first "\n  OBS\n" $abstract]
+    if {$obstructions < 0} {
+        error "$lef has no OBS"
+    }
+    set pins [string range $abstract 0 $obstructions]
+    set blocked [string range $abstract [expr {$obstructions + 1}] end]
+    regsub -all -line {^( +RECT ).*$} $blocked "\\1 [ord::get_die_area] ;" blocked
+    set file [open $lef w]
+    puts -nonewline $file $pins$blocked
+    close $file
 }

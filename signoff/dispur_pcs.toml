@@ -55,23 +55,37 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst[*]", "ahb_hprot[*]", "ahb_h
 reason = "word accesses only (haddr[1:0] ignored), bursts and protection ignored, htrans[1] alone tells an active transfer, and no writable register field above bit 19"
 
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "serdes_rst_n", "ahb_reset_registered_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through reset_sync; ahb_hresetn enters the core domain as an ahb_hclk register of it, through reset_sync"
-
-[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "serdes_rst_n", "ahb_reset_registered_n"]
 modes = ["shift"]
 reason = "test_mode hands each reset to the tester through the synchronizer bypass"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "serdes_rst_n"]
+to = ["u_part*.core_rst_n", "u_part*.serdes_rst_n"]
+modes = ["func"]
+reason = "each pcs_partition releases both resets through its own reset_sync on core_clk and serdes_clk, inside the hardened block"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ahb_reset_registered_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through reset_sync; ahb_hresetn enters the core domain as an ahb_hclk register of it, through reset_sync"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.request", "u_master.acknowledge"]
-reason = "request and acknowledge of the AHB to core handshake, each through sync_cell"
+from = ["request", "acknowledge"]
+reason = "four-phase request and acknowledge between the AHB slave and the register bus master, each through a two-stage sync_cell"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.request_write", "u_ahb_slave.request_address", "u_ahb_slave.request_data", "u_master.response_data"]
-reason = "the access and its response are held stable while the handshake that qualifies them crosses"
+from = ["request_write", "request_address", "request_data", "response_data"]
+reason = "the slave loads the access by the time it raises request and holds it until it sees acknowledge, and the master takes it through a clock gate that opens only on the synchronized request; the master loads the response in the cycle it raises acknowledge, and the slave takes it only once it sees acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs carry nothing in functional mode, where scan_en = 0 holds every partition's scan multiplexers on their functional data"
