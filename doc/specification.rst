@@ -961,9 +961,20 @@ VDD at the slice-2 macros. The ECO stage therefore adds a macro grid on the rout
 landed on the macro's M4 stripes and on the M6 straps, with the few signal nets that they meet
 routed again (seven in run P9). The grid stage itself is unchanged, so that the partition is not
 placed and routed again for it; a database built from the grid stage gets the straps in its ECO.
-The top drops M7 straps onto the
-partitions' M6 pins and feeds them from an M8 and M9 mesh, which a bump array supplies. The bumps are
-given to sign-off as the power sources.
+
+The top drops M7 straps at a 5.4 um pitch onto the partitions' M6 pins and feeds them from an M8 and
+M9 mesh of 1.6 um straps, one of each supply every 6.4 um, the closest that their width and spacing
+allow. A checkerboard of VDD and VSS bumps at a 35 um pitch, each a 20 um pad, supplies the mesh, and
+the points where the pads meet the M9 straps are given to sign-off as the power sources. Sign-off's
+drop analysis takes each partition's current at the middle of its supply pins, so the mesh around
+that line carries about 120 mA for each partition. With the first grid (M8 and M9 at 11 and 10 um,
+bumps at 50 um with 16 um pads) the partitions read 3.30% of drop on VDD (run T7). On that layout a
+probe with the denser mesh read 2.33%, and with the denser mesh and the present bumps 1.48% on VDD
+and 1.66% on VSS (``scripts/grid_probe.tcl``).
+
+The grid stage gives the rails on the core's south and north edges no via stack, and the bottom
+row's cells read 13.56% of drop on that VSS rail (run T7). The top's floorplan therefore blocks the
+rows along both core edges for placement and takes their tap cells out.
 
 The static IR-drop limit of 3% per rail is split between the levels, because the drop from the bumps
 to a partition's pins adds to the drop inside the partition. The partition is allowed 1% (6.3 mV at
@@ -980,9 +991,14 @@ tap buffer over each partition's clock pin. The ``core_clk`` tap of each partiti
 chain of BUFx4 delay cells to a column net, which carries the top's own registers placed above that
 partition (retiming registers, register station and bus), and column 0 also takes the west region.
 The tree builder makes only these column trees, the ``ahb_hclk`` tree and the gated nets below them.
-The chain of each column is then sized, one cell at a time, until the column's registers arrive 30 ps
-after the partition's registers at SS, which are taken at the clock pin's arrival plus the insertion
-delay of the partition's SS timing view. A column and its partition then share the trunk, and only
+Each column has two chains from its tap: one to the column net, which carries the registers, and
+one to a gate net, which carries the column's clock gates. The gated registers sit a gate and a tree
+further down, about 90 ps at SS. With one chain for both, the retiming registers arrived 43 ps ahead
+of the mean arrival of the top's registers, where the port skew limit is 44.4 ps, and a register-bus
+path from a gated to an ungated register lost 91 ps of setup (run T7). Each chain is then sized, one
+cell at a time, until its registers arrive 30 ps after the partition's registers at SS, which are
+taken at the clock pin's arrival plus the insertion delay of the partition's SS timing view. The
+drive strength of the chain's first cell then trims what is left. A column and its partition then share the trunk, and only
 the chain and the trees below the tap differ. The 30 ps keeps the hold slack of the ingress paths
 from the retiming registers into the partitions at 10 ps or more at FF, because each side's own tree
 is derated by 5%. ``ahb_hclk`` serves only the west region.
@@ -1022,6 +1038,13 @@ ports through the reset synchronizers' bypass and the whole reset tree to the cr
 that no mode has (run P5). The hold-buffer cells (HB1xp67 to HB4xp67) are allowed only in hold
 repair. Allowed through the whole global-route stage, slew repair used them as wire buffers on the
 top's worst setup path (run T5).
+
+Some of the top's paths exist only in shift mode: the tester's scan inputs into the partitions,
+whose ``serdes_clk`` registers are clocked about 350 ps after the port, and the resets through the
+synchronizers' bypass. Run T7 missed hold on the first by 289 ps and setup on the second by 73 ps.
+After the top's clock tree a stage of its own (``flow/shift_repair.tcl``) reads the shift
+constraints and repairs slew on ``test_mode`` (free for that repair alone), setup with a 30 ps margin
+and hold with the B0 margin.
 
 Each constant pin has a tie cell of its own next to it, and each input port other than a clock
 has a buffer. Both are made at the start of the global-route stage (run P7). Synthesis leaves one
