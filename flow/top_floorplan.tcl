@@ -47,22 +47,33 @@ for {set index 0} {$index < $partition_count} {incr index} {
     place_macro -macro_name u_part$index -location [list [expr {$first_x + $index * $step}] $south_strip] -orientation R0
 }
 
-# The grid gives the rails on the core's edge no via stack, and the cells of the bottom row
-# read 13.56% of drop on their VSS rail in run T7's sign-off. The rows along the core's south
-# and north edges are blocked for placement, so that every rail that feeds a cell lies inside
-# the core. Removing those rows instead made the placement check fail on the top row of every
-# retiming fence (DPL-0008).
-set core [$block getCoreArea]
-set edge_row [ord::microns_to_dbu $row_height]
-foreach {low high} [list [$core yMin] [expr {[$core yMin] + $edge_row}] [expr {[$core yMax] - $edge_row}] [$core yMax]] {
-    odb::dbBlockage_create $block [$core xMin] $low [$core xMax] $high
-}
-
 # Rows stay only in the strips and the west region, and end a row halo short of the partitions'
 # edges. The channels between partitions carry routing alone.
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x [expr {[snap_up $channel $partition_grid] / 2}] -halo_width_y $partition_row_halo
+
+# The grid gives the rails on the core's edge no via stack, and the cells of the bottom row
+# read 13.56% of drop on their VSS rail in run T7's sign-off. The rows along the core's south
+# and north edges lose their tap cells and are blocked for placement, so that every rail that
+# feeds a cell lies inside the core. Removing those rows instead made the placement check fail
+# on the top row of every retiming fence (DPL-0008).
+set core [$block getCoreArea]
+set edge_row [ord::microns_to_dbu $row_height]
+set edges [list [$core yMin] [expr {[$core yMin] + $edge_row}] [expr {[$core yMax] - $edge_row}] [$core yMax]]
+foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach {low high} $edges {
+        if {[$box yMin] >= $low && [$box yMax] <= $high} {
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+}
+foreach {low high} $edges {
+    odb::dbBlockage_create $block [$core xMin] $low [$core xMax] $high
+}
 
 # pins
 proc place_pin_at {name layer x y} {
