@@ -1565,6 +1565,17 @@ sign-off runs up to P8 and T6 called for no change to it: their misses lie in th
 constraints and the floorplan. A later change to a file under ``rtl/`` names the report, review row or failing
 test that requires it, and reruns the bench, the coverage and the mutants of both levels.
 
+The checks of six partition units (marker insertion, steering, credit issue, credit ports, VL
+sequencing and residue control) were changed after the freeze, because the top's gate-level
+simulation stopped at time 0 in every run from a random initial state (run T7's sign-off). A
+unit's ``reset`` comes through the pipelined reset tree and holds its power-up value for the
+first three or four edges, and the checks judged the unit's random state in that time. Each
+unit's checks now start at the first edge with its reset high. The checks sit in the unit's
+existing check process, behind a branch that synthesis does not read, so that both synthesized
+netlists stay byte-identical to those of the frozen RTL (RTL md5 3430d0d5 for the partition and
+a38e05bb for the top). The gate-level simulation of the top then passed every run on run T7's
+layout, and the partition's coverage was 98.3% of lines and 97.2% of branches.
+
 Implementation results
 ======================
 

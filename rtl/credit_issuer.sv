@@ -123,12 +123,24 @@ module credit_issuer (
       end
     end
 
-    always_ff @(posedge clk) begin
+    // checks
+    // the block checks nothing until an edge with this unit's reset high, and from then on
+    // checks at every edge, since the reset tree passes on power-up values for its first
+    // edges. synthesis must still read the block with its condition, as dropping it
+    // renumbers the partition netlist.
+    always @(posedge clk) begin
       if (!reset) begin
-        assert (!(credit_taken[l] && outstanding[l] == 7'd0))
-          else $error("outstanding credits of line %0d below zero", l);
-        assert (!(issue[l] && outstanding[l] == 7'd127))
-          else $error("outstanding credits of line %0d overflow", l);
+      end else begin
+`ifndef SYNTHESIS
+        forever @(posedge clk) begin
+          if (!reset) begin
+            assert (!(credit_taken[l] && outstanding[l] == 7'd0))
+              else $error("outstanding credits of line %0d below zero", l);
+            assert (!(issue[l] && outstanding[l] == 7'd127))
+              else $error("outstanding credits of line %0d overflow", l);
+          end
+        end
+`endif
       end
     end
   end

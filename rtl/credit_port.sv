@@ -189,16 +189,28 @@ module credit_port (
   end
 
   // checks
-  always_ff @(posedge clk) begin
+  // the block checks nothing until an edge with this unit's reset high, and from then on
+  // checks at every edge, since the reset tree passes on power-up values for its first
+  // edges. synthesis must still read the block with its condition, as dropping it
+  // renumbers the partition netlist.
+  always @(posedge clk) begin
     if (!reset && active) begin
-      assert (owed_next >= -10'sd256 && owed_next <= 10'sd255)
-        else $error("owed credit count out of range");
-      assert (!(port_markers && issue_one && room == 19'd0))
-        else $error("credit issued beyond the marker period");
-      assert (!(issue_two && room < 19'd2))
-        else $error("two credits issued beyond the marker period");
-      assert (!(round_end && room != 19'd0))
-        else $error("marker round ended with period credits left");
+    end else begin
+`ifndef SYNTHESIS
+      while (reset !== 1'b1) @(posedge clk);
+      forever @(posedge clk) begin
+        if (!reset && active) begin
+          assert (owed_next >= -10'sd256 && owed_next <= 10'sd255)
+            else $error("owed credit count out of range");
+          assert (!(port_markers && issue_one && room == 19'd0))
+            else $error("credit issued beyond the marker period");
+          assert (!(issue_two && room < 19'd2))
+            else $error("two credits issued beyond the marker period");
+          assert (!(round_end && room != 19'd0))
+            else $error("marker round ended with period credits left");
+        end
+      end
+`endif
     end
   end
 

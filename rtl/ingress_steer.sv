@@ -186,12 +186,23 @@ module ingress_steer (
   end
 
   // checks
-  always_ff @(posedge clk) begin
+  // the block checks nothing until an edge with this unit's reset high, and from then on
+  // checks at every edge, since the reset tree passes on power-up values for its first
+  // edges. synthesis must still read the block with its condition, as dropping it
+  // renumbers the partition netlist.
+  always @(posedge clk) begin
     if (!reset) begin
-      for (int l = 0; l < 8; l++) begin
-        assert (!(credit_taken[l] && round_hold[l/2] && (l % 2 == 0)))
-          else $error("data block on line %0d during a marker round", l);
+    end else begin
+`ifndef SYNTHESIS
+      forever @(posedge clk) begin
+        if (!reset) begin
+          for (int l = 0; l < 8; l++) begin
+            assert (!(credit_taken[l] && round_hold[l/2] && (l % 2 == 0)))
+              else $error("data block on line %0d during a marker round", l);
+          end
+        end
       end
+`endif
     end
   end
 

@@ -143,12 +143,23 @@ module marker_insert #(
   end
 
   // checks
-  always_ff @(posedge clk) begin
+  // the block checks nothing until an edge with this unit's reset high, and from then on
+  // checks at every edge, since the reset tree passes on power-up values for its first
+  // edges. synthesis must still read the block with its condition, as dropping it
+  // renumbers the partition netlist.
+  always @(posedge clk) begin
     if (!reset) begin
-      assert (!(steer_valid && steer_vl > 4'd9))
-        else $error("block for a local vl above 9");
-      assert (!(steer_token && !markers))
-        else $error("marker token in a mode without markers");
+    end else begin
+`ifndef SYNTHESIS
+      forever @(posedge clk) begin
+        if (!reset) begin
+          assert (!(steer_valid && steer_vl > 4'd9))
+            else $error("block for a local vl above 9");
+          assert (!(steer_token && !markers))
+            else $error("marker token in a mode without markers");
+        end
+      end
+`endif
     end
   end
 

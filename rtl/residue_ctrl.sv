@@ -350,11 +350,24 @@ module residue_ctrl (
         word_count[v] <= level;
         nonempty[v] <= read_hit[v] ? (drained != 5'd0) : (kept != 5'd0);
         fresh[v] <= written_one & (read_hit[v] ? (word_count[v] == 4'd1) : (word_count[v] == 4'd0));
-        // a read at this edge does not free its slot for a write at this edge
-        assert (kept <= 5'd12)
-        else $error("residue overflow on local VL %0d", v);
       end
     end
+
+    // checks
+    // the check starts after the first edge with this unit's reset high, since the reset
+    // tree passes on power-up values for its first edges
+`ifndef SYNTHESIS
+    initial begin
+      do @(posedge clk); while (reset !== 1'b1);
+      forever @(posedge clk) begin
+        if (!reset && vl_active[v]) begin
+          // a read at this edge does not free its slot for a write at this edge
+          assert (kept <= 5'd12)
+          else $error("residue overflow on local VL %0d", v);
+        end
+      end
+    end
+`endif
   end
 
 endmodule

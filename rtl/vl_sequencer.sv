@@ -84,14 +84,26 @@ module vl_sequencer (
   end
 
   // checks
-  always_ff @(posedge clk) begin
+  // the block checks nothing until an edge with this unit's reset high, and from then on
+  // checks at every edge, since the reset tree passes on power-up values for its first
+  // edges. synthesis must still read the block with its condition, as dropping it
+  // renumbers the partition netlist.
+  always @(posedge clk) begin
     if (!reset && active) begin
-      assert (!(marker_round && accept_any))
-        else $error("data block accepted during a marker round");
-      assert (!(last_round && accept_both && at_last))
-        else $error("data block beyond the marker period");
-      assert (!(!wide && accept_second))
-        else $error("second block on a single-slice port");
+    end else begin
+`ifndef SYNTHESIS
+      while (reset !== 1'b1) @(posedge clk);
+      forever @(posedge clk) begin
+        if (!reset && active) begin
+          assert (!(marker_round && accept_any))
+            else $error("data block accepted during a marker round");
+          assert (!(last_round && accept_both && at_last))
+            else $error("data block beyond the marker period");
+          assert (!(!wide && accept_second))
+            else $error("second block on a single-slice port");
+        end
+      end
+`endif
     end
   end
 
