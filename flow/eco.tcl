@@ -48,17 +48,23 @@ proc inputs_reaching_logic {} {
 }
 
 # Setup repair's unbuffer move can take out an output port's buffer (ing_credit[4] of run P7
-# was left on a NOR2). A port driven by a buffer or straight by a register is left as it is.
-proc outputs_from_logic {} {
+# was left on a NOR2), and a wire buffer can drive a port from far away (scan_out[0] of run P9,
+# from 140 um, at 298 ps). A port driven by logic, or by a cell more than 20 um from its pin,
+# gets a buffer of its own; one driven by a nearby buffer or register is left as it is.
+proc outputs_to_buffer {} {
     set found {}
+    set reach [ord::microns_to_dbu 20.0]
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT"} continue
         set net [$bterm getNet]
         if {$net eq "NULL"} continue
+        lassign [$bterm getFirstPinLocation] placed pin_x pin_y
         foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] && ![is_buffer $inst] &&
-                ![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+            lassign [$inst getLocation] x y
+            set far [expr {abs($x - $pin_x) + abs($y - $pin_y) > $reach}]
+            if {$far || (![is_buffer $inst] && ![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]])} {
                 lappend found $bterm
             }
         }
@@ -125,8 +131,8 @@ if {[shared_tie_count] > 0} {
 if {[llength [inputs_reaching_logic]] > 0} {
     buffer_inputs
 }
-set bare_outputs [outputs_from_logic]
-puts "output ports driven by logic: [llength $bare_outputs]"
+set bare_outputs [outputs_to_buffer]
+puts "output ports to buffer: [llength $bare_outputs]"
 set index 0
 foreach bterm $bare_outputs {
     buffer_output $bterm $index
@@ -145,6 +151,11 @@ repair_design -slew_margin $::slew_margin_pct
 if {$test_mode_held} {
     set_case_analysis 0 [get_ports test_mode]
 }
+
+# Setup at SS on the extracted wires, by cell changes alone and with a 10 ps margin. Routed
+# again after the ECO's edits, run P9's partition lost 20 ps on its merge loop (-8.2 ps at
+# sign-off, against +11.9 in run P7).
+repair_timing -setup -setup_margin 10 -sequence "vt_swap,sizeup,swap" -max_passes 4
 
 # Hold at FF on the extracted wires, with the B0 margin. The routed top's core_clk registers came
 # out at a mean of 524 ps at SS in the flow's extracted report, against 793 ps in the global-route
