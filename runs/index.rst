@@ -188,13 +188,13 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - t7_top_row_halo.rst
    * - P9
      - pcs_partition
-     - ECO detailed routing (running)
+     - sign-off (FAIL: slack; electrical open)
+     - -8.2
+     - -0.011
+     - +4.1
      - n/r
-     - n/r
-     - n/r
-     - n/r
-     - 4,299 after the first iteration of the third attempt
-     - n/r
+     - 0
+     - 11,897
      - 149.0 x 166.6
      - p9_macro_straps_eco.rst
 

@@ -98,3 +98,79 @@ first two attempts kept 455 there that never moved):
     Recheck             52      0     66      0     15      0      2      0
     Short              298     33    568     16    127      0      2      0
     eolKeepOut         243      0    236      0    162      0      0      0
+
+Fourth attempt
+--------------
+
+The third attempt was stopped by the end of its session. The fourth ran the same stage from the
+same routed database (commit 9462d2f, eight threads, from 16:49), now with hold repair at FF on the
+extracted wires (both corners loaded, the B0 margin of 6 ps):
+
+.. code-block:: text
+
+    macro straps: 64 M5 straps added over 8 macros
+    macro straps: 7 signal nets to route again
+    output ports driven by logic: 234
+    [INFO RSZ-0034] Found 16 slew violations.
+    [INFO RSZ-0039] Resized 6 instances.
+    [INFO RSZ-0038] Inserted 16 buffers in 11 nets.
+    [INFO RSZ-0046] Found 213 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 213 hold buffers.
+    eco: 469 new or resized cells, 2255 nets with wires over them
+    eco: 437 clock nets with a non-default rule routed again
+    eco: 3382 nets to route again
+
+The router's violations after each iteration were 6,842 (45 minutes), 284 (60 minutes), 3, 1,
+1 and 0, and the stage took 9,165 s in all with a peak of 29.6 GB. The finishing stage and the final
+views followed (``make final-partition final-views-partition``). The placed and the final abstract
+are now byte-identical, since each obstruction covers the whole outline.
+
+Sign-off
+--------
+
+``signoff run signoff/pcs_partition.toml --record`` on the finished database (38.5 minutes, beside
+the top's detailed routing) ended SIGNOFF FAIL with 25 checks passed. The drop, which run P7 missed,
+now passes with room to spare, and hold at FF rose from +1.6 to +4.1 ps. Setup at SS and the slew
+of two ``scan_out`` ports fail:
+
+.. code-block:: text
+
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.008229 ns (at least 0), block_vl[5]/QN to g_slice[1].u_slice.merge_word1[9]/D; 2 of 29619 endpoints miss, by 0.01139 ns in all
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst scan_out[0] 0.2987 ns (at most 0.11), scan_out[5] 0.2284 ns (at most 0.11)
+
+.. list-table:: Sign-off figures, runs P7 and P9
+   :header-rows: 1
+
+   * - Figure
+     - P7
+     - P9
+   * - static drop (worst rail)
+     - 1.18% VDD
+     - 0.50% (3.5 mV)
+   * - setup at SS, func
+     - +11.9 ps
+     - -8.2 ps (2 endpoints)
+   * - hold at FF
+     - +1.6 ps
+     - +4.1 ps
+   * - signal pins over 110 ps
+     - 4
+     - 2 (``scan_out[0]``, ``scan_out[5]``)
+   * - port clock skew
+     - 19.0 ps
+     - 19.4 ps
+   * - cell area, utilization
+     - 
+     - 11,897 um2, 57.4%
+   * - power at TT
+     - 79.7 mW
+     - 79.8 mW
+
+The merge loop lost 20 ps to the ECO's routing: its first three iterations route every net of the
+partition again. Both ``scan_out`` ports are driven by BUFx16f wire buffers that repair placed 140 um
+and more from the port's pin; the ECO's output rule passed over a port driven by a buffer, and the
+flow's own slew figure for the port nets stayed under its limit. The ECO stage now repairs setup at
+SS with a 10 ps margin by cell changes and gives a port a buffer of its own when its driver stands
+more than 20 um from the pin. Its next run (P10) was started from the same routed database.

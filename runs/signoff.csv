@@ -1,0 +1,32 @@
+name,figure,value
+pcs_partition,bench_blocks_per_cycle,2.7776
+pcs_partition,bench_cycles,6478
+pcs_partition,bench_group_wait_100g_cycles,9
+pcs_partition,bench_group_wait_25g_cycles,0
+pcs_partition,bench_group_wait_50g_cycles,3
+pcs_partition,bench_latency_100g_cycles,11.81
+pcs_partition,bench_latency_100g_min_ns,9.605
+pcs_partition,bench_latency_100g_ns,10.494
+pcs_partition,bench_latency_25g_cycles,12.99
+pcs_partition,bench_latency_25g_min_ns,10.51
+pcs_partition,bench_latency_25g_ns,11.544
+pcs_partition,bench_latency_50g_cycles,12.1
+pcs_partition,bench_latency_50g_min_ns,9.621
+pcs_partition,bench_latency_50g_ns,10.76
+pcs_partition,bench_offset_checked_blocks,2304
+pcs_partition,bench_peak_blocks_per_cycle,4
+pcs_partition,bench_read_side_serdes_cycles,2
+pcs_partition,bench_serdes_reset_lost_words,8
+pcs_partition,cell_area_um2,11897
+pcs_partition,core_area_um2,24151.5
+pcs_partition,die_area_um2,24828.6
+pcs_partition,excepted_endpoints,1400
+pcs_partition,exceptions,16
+pcs_partition,hold_slack_ns,0.004087
+pcs_partition,max_delays_ns,1.33889
+pcs_partition,period_ns,0.888889
+pcs_partition,power_mw,79.7745
+pcs_partition,setup_slack_ns,-0.008229
+pcs_partition,synth_cells,63527
+pcs_partition,timed_endpoints,59832
+pcs_partition,wire_length_um,406215
