@@ -152,10 +152,11 @@ if {$test_mode_held} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
-# Setup at SS on the extracted wires, by cell changes alone and with a 10 ps margin. Routed
-# again after the ECO's edits, run P9's partition lost 20 ps on its merge loop (-8.2 ps at
-# sign-off, against +11.9 in run P7).
-repair_timing -setup -setup_margin 10 -sequence "vt_swap,sizeup,swap" -max_passes 4
+# Setup at SS on the extracted wires, by cell changes alone and with a 25 ps margin, since the
+# ECO's routing takes every net again. Run P9's partition lost 20 ps on its merge loop that way
+# (-8.2 ps at sign-off, against +11.9 in run P7), and at a 10 ps margin the repair found nothing
+# to do before the routing.
+repair_timing -setup -setup_margin 25 -sequence "vt_swap,sizeup,swap" -max_passes 4
 
 # Hold at FF on the extracted wires, with the B0 margin. The routed top's core_clk registers came
 # out at a mean of 524 ps at SS in the flow's extracted report, against 793 ps in the global-route
