@@ -197,6 +197,28 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - 11,897
      - 149.0 x 166.6
      - p9_macro_straps_eco.rst
+   * - T8
+     - dispur_pcs
+     - detailed routing
+     - +4.0
+     - 0.0
+     - +0.7
+     - 102
+     - 0
+     - 4,189
+     - 1,223.9 x 180.1
+     - t8_top_grid_clock_shift.rst
+   * - P10
+     - pcs_partition
+     - ECO detailed routing (killed, out of memory)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 5,190 at 80% of the first iteration
+     - n/r
+     - 149.0 x 166.6
+     - p9_macro_straps_eco.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and

@@ -174,3 +174,18 @@ and more from the port's pin; the ECO's output rule passed over a port driven by
 flow's own slew figure for the port nets stayed under its limit. The ECO stage now repairs setup at
 SS with a 10 ps margin by cell changes and gives a port a buffer of its own when its driver stands
 more than 20 um from the pin. Its next run (P10) was started from the same routed database.
+
+Run P10 (ECO with setup repair and the distant-driver rule)
+-----------------------------------------------------------
+
+Started at 20:20 from the same routed database (commit 383ce8e), eight threads. Its edits:
+
+.. code-block:: text
+
+    output ports to buffer: 245
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+    [INFO RSZ-0046] Found 213 endpoints with hold violations.
+
+It was killed by the kernel's out-of-memory killer at 80% of its first routing iteration (5,190
+violations so far), beside the top's detailed routing of run T8, whose peak was 24.2 GB. P10 has no
+result; the partition's figures stay those of P9.
