@@ -199,10 +199,10 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - p9_macro_straps_eco.rst
    * - T8
      - dispur_pcs
-     - detailed routing
-     - +4.0
+     - sign-off before the ECO (20 passed; slack, clocks, electrical open)
+     - +5.0
      - 0.0
-     - +0.7
+     - -0.07
      - 102
      - 0
      - 4,189

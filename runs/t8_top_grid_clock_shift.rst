@@ -131,3 +131,72 @@ killer 40 minutes into its first routing iteration::
 
 A top's detailed routing and a partition's ECO routing do not fit side by side in this machine's
 47 GB.
+
+Sign-off before the ECO
+-----------------------
+
+As for T7, T8's routed database was finished in a scratch folder without the ECO stage
+(``flow/finish.tcl`` and ``flow/gds.py``), and ``signoff run`` judged it with run P9's partition views
+and GDS, every check but DRC and mutants (``--only``, 27 minutes). It ended SIGNOFF FAIL with 20
+checks passed; the two failures are pending rows that no longer cover a miss (macros and ir), so
+every miss left is one of the three open checks:
+
+.. code-block:: text
+
+    PASS  crossings    8 of 8 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  constrained  19 of 19 items passed
+    FAIL  macros       7 of 8 items passed
+            fail pending/*: nothing fails under the pending row dispur_pcs:macros: remove the row
+    FAIL  ir           2 of 3 items passed
+            drop/VDD: 1.483 % (at most 2), 10.4 mV at u_part6 (995.976, 85.477)
+            drop/VSS: 1.6649 % (at most 2), 11.7 mV at u_part3 (542.376, 85.093)
+    OPEN  slack        33 of 36 items passed
+            fail hold/func/FF: -6.5e-05 ns (at least 0), bus_response_data[46]/QN to bus_request_data[3]/SI; 1 of 13333 endpoints miss
+            fail setup/shift/SS: -0.026748 ns (at least 0), core_rst_n to u_ahb_slave.core_in_reset/D; 1 of 13475 endpoints miss
+            fail hold/shift/FF: -0.001012 ns (at least 0), scan_in[51] to ahb_hrdata[21]/SI; 2 of 13424 endpoints miss
+    OPEN  clocks       15 of 16 items passed
+            fail slew/shift/TT: 72.951 ps (at most 60), g_column[7].u_station.east_data[14]/CLK; 1 of 4770 pins over
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 20 pins over; worst _13748_/A2 0.1381 ns (at most 0.11), _13758_/A2 0.138 ns (at most 0.11)
+
+.. list-table:: Sign-off before the ECO, runs T7 and T8
+   :header-rows: 1
+
+   * - Item
+     - T7
+     - T8
+   * - static drop VDD / VSS
+     - 3.30% / 13.56%
+     - 1.48% / 1.66%
+   * - core_clk port skew at SS
+     - 60.9 ps (limit 44.4)
+     - passes
+   * - setup func at SS
+     - -11.8 ps
+     - +5.0 ps
+   * - hold func at FF
+     - passes
+     - -0.07 ps (1 endpoint)
+   * - setup shift at SS
+     - -73.2 ps
+     - -26.7 ps (another reset path through the bypass)
+   * - hold shift at FF
+     - -202.7 ps (scan inputs into the partitions)
+     - -1.0 ps (2 endpoints of the AHB chain)
+   * - signal pins over 110 ps at SS
+     - 46 (test_mode 6.72 ns)
+     - 20 (worst 138 ps)
+   * - crossings, constrained, macros, gatesim
+     - fail
+     - pass
+
+The drop matches the grid probe's forecast for this grid and these bumps. The shift-mode stage ran
+after the clock tree, on placement estimates, with a 30 ps setup margin; routing took more than that
+from the reset path to the AHB slave's ``core_in_reset`` register, and a picosecond of hold from two
+AHB chain inputs. The ECO stage repairs slew and hold in the functional constraints only, so these two
+items need a shift-mode pass of their own on the routed database. Its ECO stage, on P9's views, found
+398 slew violations at the 85 ps margin, 8 setup endpoints inside its 25 ps margin and 23 hold
+endpoints, and was routing 4,693 nets again at commit time.
+
+.. image:: img/dispur_pcs_route.png

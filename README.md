@@ -25,6 +25,12 @@ rows blocked (T7's sign-off: 3.30% and 13.56% of drop), a delay chain of their o
 clock gates (port skew 60.9 ps against 44.4), a shift-mode repair stage after the clock tree (hold
 -289 ps on the scan inputs, setup -73 ps on the reset bypass, `test_mode` unbuffered), crossing
 entries by the layout's names, and the partition abstract's obstructions over its whole outline.
+T8 routed to 0 violations, and its sign-off run on the routed database finished without the ECO
+stage (P9's partition views, DRC and mutants left out) passed 20 checks, among them IR drop (1.48%
+VDD, 1.66% VSS), crossings, macros, constrained, gatesim, LVS, routing and port skew. Open: a reset
+path in shift mode (-26.7 ps setup), hold at FF (-0.07 ps on one endpoint in `func`, -1.0 ps on two
+AHB chain inputs in `shift`), 20 pins up to 138 ps of slew, and one clock leaf at 73 ps in `shift`.
+The top's ECO stage was routing at commit time, and its final database, DRC and mutants are not done.
 `signoff/pending` lists every open item with its figure. RTL freeze starts from commit 254df35
 (specification, section RTL freeze); the partition's checks were changed after it, with both
 synthesized netlists unchanged. Figures below name the run that made them (`runs/index.rst`;
@@ -34,18 +40,18 @@ P: partition, T: top) or the testbench run on the same RTL.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock | 1.125 GHz, setup met at SS with OCV | partition -8.2 ps in `func` at SS on 2 merge-loop endpoints (sign-off; P7 +11.9 ps); top -11.8 ps on 4 register-bus endpoints at SS (sign-off, routed database before the ECO) | P9, T7 |
+| core clock | 1.125 GHz, setup met at SS with OCV | partition -8.2 ps in `func` at SS on 2 merge-loop endpoints (sign-off; P7 +11.9 ps); top +5.0 ps at SS in `func`, -26.7 ps in `shift` on one reset path (sign-off, routed database before the ECO) | P9, T8 |
 | SerDes word clock | 805.66 MHz | partition +576.9 ps at SS after extraction (flow); top `ser_data` +282.0 ps at SS after extraction (flow report) | P7, T7 |
 | AHB clock | 500 MHz | +509.2 ps at SS after the top's extraction (flow report) | T7 |
-| hold at FF | met | partition +4.1 ps at FF (sign-off); top -203 ps at FF in `shift` on the scan inputs into partition 0 (sign-off, before the ECO, which repairs no hold yet) | P9, T7 |
-| max transition | 110 ps signal, 60 ps clock | partition: 2 `scan_out` pins over (298 and 228 ps), fix in run P10; top: 46 pins over at SS, worst the partitions' `test_mode` pins (6.72 ns) | P9, T7 |
-| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | in the SDC from the mean clock arrival, resets from the clock port; partition meets every port budget, port clock skew 19.4 ps (at most 44.4) | P9 |
+| hold at FF | met | partition +4.1 ps at FF (sign-off); top -0.07 ps in `func` (1 endpoint) and -1.0 ps in `shift` (2 AHB chain inputs) at FF (sign-off, before the ECO) | P9, T8 |
+| max transition | 110 ps signal, 60 ps clock | partition: 2 `scan_out` pins over (298 and 228 ps), fix in run P10; top: 20 pins over at SS, worst 138 ps (sign-off, before the ECO; T7 46 pins, `test_mode` 6.72 ns); clock pin slew 73 ps in `shift` at TT on one leaf | P9, T8 |
+| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | in the SDC from the mean clock arrival, resets from the clock port; partition meets every port budget, port clock skew 19.4 ps (at most 44.4); top port skew passes (T7 60.9 ps) | P9, T8 |
 | outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um (6.80:1) with an 11 um north strip; partitions 149.0 x 166.6 um, 57.40% after routing | T7, P9 |
 | channels | 10 um at most | 2.16 um | T5 |
-| layers | M2-M6 partition, top to M7, M8-M9 power | partition routed on M2-M6 (406,215 um of wire, none on M7); top on M2-M7 (335,647 um) | P9, T7 |
+| layers | M2-M6 partition, top to M7, M8-M9 power | partition routed on M2-M6 (406,215 um of wire, none on M7); top on M2-M7 (339,853 um, 1,076 um on M7) | P9, T8 |
 | SLVT share | 25% at most | 1.29% partition after routing (`make check-metrics-partition`), 2.1% top after global routing | P7, T7 |
 | hold buffers | under 8% of cell area | 4.51% partition after routing; top not yet measured on a routed database | P7 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.50% (P7 1.18%); top 3.30% VDD, 13.56% VSS at the bottom row (sign-off, before the ECO); on T7's layout with T8's grid and bumps, a probe read 1.48% VDD and 1.66% VSS at the partitions | P9, T7 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.50% (P7 1.18%); top 1.48% VDD, 1.66% VSS at the partitions (sign-off, before the ECO; T7 3.30% and 13.56%) | P9, T8 |
 | B0 forecast | under 4% of instances changed | partition 94 changes (0.12%): 48 hold endpoints under 5 ps at FF, 46 nets over 85 ps at SS; top not measured | P7 |
 | latency | 9 core cycles at most | FIFO write at core cycle 8 in every mode (`make check-latency`) | test=latency |
 | throughput | 2.77 blocks per core cycle or more | 2.7776 | test=workload |
