@@ -1104,8 +1104,21 @@ routing makes the same repairs, now few (186 cells in run T13b), gives the nets 
 guides and routes every wire again from the guides. Routing only its touched nets stopped on a pin
 without an access point (DRT-1231) at a register that had not changed. Its routing again moves the
 wires under the repairs, less: run T13b's sign-off left 3 hold endpoints within 5 ps and 2 pins over
-the slew limit, which a last stage changing only threshold voltages, without routing, would have to
-take; that stage is not written.
+the slew limit.
+
+The last stage (``5_5_vt``) changes threshold voltages only, on the second ECO's extraction. A cell
+at another threshold keeps its footprint and pins, so no wire is routed again and the extraction
+stays valid. Hold is mended in the functional mode and then in shift (scan ports timed), each to
+5 ps at both corners: the cells of an endpoint's worst path move to a slower threshold (SLVT to LVT
+to RVT), launch side first, while the setup slack through the cell stays at least 15 ps. A flop at
+another threshold also has other hold times at its own inputs, so a swap stands only where the sum
+of what every endpoint lacks of 5 ps falls. The swaps that shift calls for are then checked against
+the functional setup and hold and taken back where they cost either. The driver of any pin over
+105 ps of slew at SS moves to a faster threshold where the hold through it stays at 5 ps. The
+timer keeps a net's extracted parasitics across such a swap, where it re-estimates them under
+placement parasitics, so the stage reads the extraction (on the top's clock-tree database, a swap
+and its reversal moved a leaf's clock arrival by 3 ps under the placement estimate and by none
+with the same estimate read back from a SPEF file).
 
 Sizes and margins
 =================

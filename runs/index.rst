@@ -307,6 +307,17 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - n/r
      - 1,223.9 x 180.1
      - t12_t13_top_eco.rst
+   * - P12
+     - pcs_partition
+     - sign-off (PASS), built by make from an empty build folder
+     - +3.5
+     - 0.0
+     - +3.2
+     - 0
+     - 0
+     - 11,897
+     - 149.0 x 166.6
+     - p12_t15_rebuild.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and

@@ -12,9 +12,10 @@ its register stations and the ingress retiming stage. The target is ASAP7 at 1.1
 ![pcs_partition after routing](runs/img/pcs_partition_route.png)
 
 The design is not signed off: the partition is, the top is not. The partition's full `signoff` run
-on run P11's final database ends **SIGNOFF PASS** (28 checks; setup +3.5 ps at SS, hold +3.2 ps at
-FF, IR drop 0.50%, DRC 0, LVS, gatesim, mutants 28 of 30, coverage 98.3% / 97.2%), recorded in
-`runs/signoff.csv` (`runs/p11_t10_rebuild.rst`). The top (`runs/t12_t13_top_eco.rst`) was taken from
+on run P12's final database, built by `make` from an empty build folder, ends **SIGNOFF PASS** (28
+checks; setup +3.5 ps at SS, hold +3.2 ps at FF, IR drop 0.50%, DRC 0, LVS, gatesim, mutants 28 of
+30, coverage 98.3% / 97.2%), with every recorded figure equal to run P11's in `runs/signoff.csv`
+(`runs/p12_t15_rebuild.rst`). The top (`runs/t12_t13_top_eco.rst`) was taken from
 run T10's routed database through the flow's two ECO stages (commits a027045 and dbf1cc7) in a scratch folder, since its
 own rebuild from the grid stage (run T14) ran out of memory in its last routing iterations. Its
 first ECO now routes every net again (T10's incremental routing had stalled at 29 violations with
