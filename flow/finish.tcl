@@ -44,5 +44,9 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $result_dir/6_final.spef
+
+# Extraction does not annotate the timer: until run T15 this report timed the final databases
+# without their wires (the top's core_clk registers at 501 ps instead of 775 ps at SS).
+read_spef $result_dir/6_final.spef
 write_clock_report $report_dir/6_final.tree.txt
 write_timing_reports $report_dir/6_final

@@ -215,14 +215,22 @@ report_worst_slack -min -digits 1
 mend_slew
 mend_hold func
 
-# shift as in flow/eco.tcl: test_mode and the registers' scan enables at 1, the last station's
-# east gate open, resets at 100 ps of input delay, the scan ports timed
+# Shift as in flow/eco.tcl (test_mode and the registers' scan enables at 1, resets at 100 ps of
+# input delay, scan ports timed), except at the last station's east clock gate. Its enable is tied
+# low, and OpenROAD's timer then stops the gate's clock whatever its test enable, as it does with
+# the enable held at 1 as in the shift constraints: the 32 east registers behind it went untimed,
+# and the ECO's shift pass never saw run T15's sign-off miss from g_column[7].u_station.east_data[20]
+# to bus_response_data[69]/SI (-2.7 ps at FF), nor run T13b's. The enable is taken off its tie for
+# the shift pass and put back before the database is written.
 if {$::env(LEVEL) eq "top"} {
     set func_deficit [hold_deficit]
     puts "vt eco: shift mode"
     set_case_analysis 1 [get_ports test_mode]
     hold_register_scan_enables
-    set_case_analysis 1 [get_pins {g_column[7].u_station.u_east_gate.u_cell/ENA}]
+    set east_enable [sta::sta_to_db_pin [get_pins {g_column[7].u_station.u_east_gate.u_cell/ENA}]]
+    set east_enable_net [$east_enable getNet]
+    $east_enable disconnect
+    puts "vt eco: east gate clock at g_column\[7\].u_station.east_data\[20\]/CLK: [get_property [get_pins {g_column[7].u_station.east_data[20]/CLK}] arrival_max_rise] ps"
     set_input_delay -clock core_clk -max 100 [get_ports core_rst_n]
     set_input_delay -clock serdes_clk -max 100 [get_ports serdes_rst_n]
     unset_path_exceptions -from [get_ports scan_in*]
@@ -236,7 +244,7 @@ if {$::env(LEVEL) eq "top"} {
     set_false_path -to [get_ports scan_out*]
     set_input_delay -clock core_clk 0 [get_ports core_rst_n]
     set_input_delay -clock serdes_clk 0 [get_ports serdes_rst_n]
-    unset_case_analysis [get_pins {g_column[7].u_station.u_east_gate.u_cell/ENA}]
+    $east_enable connect $east_enable_net
     release_register_scan_enables
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
