@@ -1113,7 +1113,13 @@ stays valid. Hold is mended in the functional mode and then in shift (scan ports
 to RVT), launch side first, while the setup slack through the cell stays at least 15 ps. A flop at
 another threshold also has other hold times at its own inputs, so a swap stands only where the sum
 of what every endpoint lacks of 5 ps falls. The swaps that shift calls for are then checked against
-the functional setup and hold and taken back where they cost either. The driver of any pin over
+the functional setup and hold and taken back where they cost either. The last station's east clock
+gate has its enable tied low, since the station has no east neighbour, and OpenROAD's timer stops
+that gate's clock whatever its test enable, and also with the enable held at 1 as the shift
+constraints hold it. Its 32 registers are therefore untimed in the flow's other shift analyses
+(the tree stage's repair and the ECO's shift pass), and sign-off found a shift hold miss of 2.7 ps
+there in run T15. The swap stage takes the enable off its tie for its shift pass and puts it back
+before writing the database. The driver of any pin over
 105 ps of slew at SS moves to a faster threshold where the hold through it stays at 5 ps. The
 timer keeps a net's extracted parasitics across such a swap, where it re-estimates them under
 placement parasitics, so the stage reads the extraction (on the top's clock-tree database, a swap

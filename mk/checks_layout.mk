@@ -6,6 +6,7 @@ CHECKS_SIGNOFF ?= build/signoff
 CHECKS_PARTITION_ODB ?= build/pcs_partition/6_final.odb
 CHECKS_TOP_ODB ?= build/dispur_pcs/6_final.odb
 CHECKS_PARTITION_VIEWS ?= build/pcs_partition/views
+CHECKS_FINAL_PARTITION_VIEWS ?= build/pcs_partition/final_views
 CHECKS_PARTITION_NETLIST ?= $(CHECKS_SIGNOFF)/pcs_partition/layout/final.v
 CHECKS_TOP_NETLIST ?= $(CHECKS_SIGNOFF)/dispur_pcs/layout/final.v
 CHECKS_PARTITION_PARASITICS ?= $(CHECKS_SIGNOFF)/pcs_partition/parasitics
@@ -24,6 +25,9 @@ CHECKS_STA := sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECKS_PARTITION_LIBS = SS $(CHECKS_REGFILE_LIB) TT $(CHECKS_REGFILE_LIB) FF $(CHECKS_REGFILE_LIB)
 CHECKS_TOP_LIBS = SS $(CHECKS_PARTITION_VIEWS)/pcs_partition_SS.lib TT $(CHECKS_PARTITION_VIEWS)/pcs_partition_TT.lib \
 	FF $(CHECKS_PARTITION_VIEWS)/pcs_partition_FF.lib
+# the routed top is judged on the routed partition's views, as sign-off judges it
+CHECKS_FINAL_TOP_LIBS = SS $(CHECKS_FINAL_PARTITION_VIEWS)/pcs_partition_SS.lib TT $(CHECKS_FINAL_PARTITION_VIEWS)/pcs_partition_TT.lib \
+	FF $(CHECKS_FINAL_PARTITION_VIEWS)/pcs_partition_FF.lib
 CHECKS_METRICS_ENV = KIT_LIB=$(CHECKS_KIT_LIB) THREADS=$(CHECKS_THREADS) PARTITION_DESIGN=pcs_partition
 CHECKS_FLAT_ENV = KIT_LIB=$(CHECKS_KIT_LIB) MACRO_LIBS=$(CHECKS_REGFILE_LIB) TOP_DESIGN=dispur_pcs \
 	PARTITION_DESIGN=pcs_partition
@@ -61,7 +65,7 @@ check-metrics-partition: kit
 	$(call metrics,pcs_partition,$(CHECKS_PARTITION_ODB),$(CHECKS_PARTITION_LIBS),$(CHECKS_PARTITION_PARASITICS),)
 
 check-metrics-top: kit
-	$(call metrics,dispur_pcs,$(CHECKS_TOP_ODB),$(CHECKS_TOP_LIBS),$(CHECKS_TOP_PARASITICS),PARTITION_ODB=$(CHECKS_PARTITION_ODB))
+	$(call metrics,dispur_pcs,$(CHECKS_TOP_ODB),$(CHECKS_FINAL_TOP_LIBS),$(CHECKS_TOP_PARASITICS),PARTITION_ODB=$(CHECKS_PARTITION_ODB))
 
 # $(call flat_timing,FOLDER,TOP NETLIST,PARTITION NETLIST,PARASITICS,CLOCKS,SPEF FOLDERS): one sta
 # session for each corner and mode

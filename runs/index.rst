@@ -318,6 +318,28 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - 11,897
      - 149.0 x 166.6
      - p12_t15_rebuild.rst
+   * - T15a
+     - dispur_pcs
+     - sign-off of the first swap stage, stopped after 29 checks (shift hold -2.7 ps at FF)
+     - +11.5
+     - 0.0
+     - -2.7
+     - 99
+     - n/r
+     - 4,250
+     - 1,223.9 x 180.1
+     - p12_t15_rebuild.rst
+   * - T15
+     - dispur_pcs
+     - sign-off, built by make (26 passed; open: slew on 1 pin, mutants)
+     - +11.5
+     - 0.0
+     - +0.5
+     - 99
+     - 0
+     - 4,250
+     - 1,223.9 x 180.1
+     - p12_t15_rebuild.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and
