@@ -1106,7 +1106,18 @@ without an access point (DRT-1231) at a register that had not changed. Its routi
 wires under the repairs, less: run T13b's sign-off left 3 hold endpoints within 5 ps and 2 pins over
 the slew limit.
 
-The last stage (``5_5_vt``) changes threshold voltages only, on the second ECO's extraction. A cell
+A pin that the second ECO's routing leaves over 105 ps of slew at SS gets a stronger driver in a
+resize stage (``5_4_resize``, ``flow/resize_eco.tcl``). The driver takes the weakest master of its
+function and threshold that brings its loads to 80 ps on the extracted wires, and only the resized
+cell moves in legalization. Its two nets, the nets with an M1 or M2 wire within 0.2 um of it, and
+the scan-enable net of ``bus_request_address[15]`` are routed again, from an incremental global
+route. The router finds no access point on that register's SE pin of the routed top unless its net
+is routed with the others (DRT-1231 in run T13's second ECO and in this stage's first attempt of
+run T16), although neither the cell nor its neighbours changed. A threshold swap alone did not
+reach the limit: run T15's driver of ``place15108/A``, a BUFx2 at the end of an 82 um wire, came to
+115.5 ps at SLVT in the flow and in sign-off alike.
+
+The last stage (``5_5_vt``) changes threshold voltages only, on the resize stage's extraction. A cell
 at another threshold keeps its footprint and pins, so no wire is routed again and the extraction
 stays valid. Hold is mended in the functional mode and then in shift (scan ports timed), each to
 5 ps at both corners: the cells of an endpoint's worst path move to a slower threshold (SLVT to LVT

@@ -37,7 +37,7 @@ define run_stage
 	else tail -30 $(1); echo "  failed, see $(1)"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: FORCE kit handoff eco-partition eco-top vt-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
+.PHONY: FORCE kit handoff eco-partition eco-top resize-top vt-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
 	early-partition check-floorplan-partition ci-flow synth-top place-top early-top check-floorplan-top
 
 # run-time copy of the kit's Liberty, uncompressed
@@ -310,18 +310,34 @@ $(TOP)/5_4_eco.odb: $(TOP)/eco2.hash
 	    openroad -no_init -no_splash -exit flow/eco.tcl)
 eco-top: $(TOP)/5_4_eco.odb
 
-# Threshold-voltage swaps on the second ECO's extracted wires, for what its routing left: no wire
-# is routed again (flow/vt_eco.tcl).
+# Drivers of pins that the second ECO's routing left over the slew limit are upsized, and only
+# their nets are routed again (flow/resize_eco.tcl).
 $(TOP)/extract_eco2.hash: FORCE $(TOP)/5_4_eco.odb
 	$(call content_hash,$(TOP)/5_4_eco.odb flow/extract.tcl flow/kit.tcl)
 $(TOP)/5_4_eco.spef: $(TOP)/extract_eco2.hash
 	$(call run_stage,$(TOP)/logs/5_4_extract.log,env $(TOP_LATE_ENV) EXTRACT_DB=5_4_eco openroad -no_init -no_splash -exit flow/extract.tcl)
 
-$(TOP)/vt.hash: FORCE $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef
+$(TOP)/resize.hash: FORCE $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef
 	$(call content_hash,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
+	    $(TOP_VIEWS)/pcs_partition_FF.lib flow/resize_eco.tcl flow/wire_search.tcl flow/top_routing.tcl $(TOP_LATE_COMMON))
+$(TOP)/5_4_resize.odb: $(TOP)/resize.hash
+	$(call run_stage,$(TOP)/logs/5_4_resize.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_eco ECO_OUTPUT=5_4_resize \
+	    openroad -no_init -no_splash -exit flow/resize_eco.tcl)
+	@grep "^resize eco" $(TOP)/logs/5_4_resize.log
+resize-top: $(TOP)/5_4_resize.odb
+
+# Threshold-voltage swaps on the extracted wires, for what the routing left: no wire is routed
+# again (flow/vt_eco.tcl).
+$(TOP)/extract_resize.hash: FORCE $(TOP)/5_4_resize.odb
+	$(call content_hash,$(TOP)/5_4_resize.odb flow/extract.tcl flow/kit.tcl)
+$(TOP)/5_4_resize.spef: $(TOP)/extract_resize.hash
+	$(call run_stage,$(TOP)/logs/5_4_resize_extract.log,env $(TOP_LATE_ENV) EXTRACT_DB=5_4_resize openroad -no_init -no_splash -exit flow/extract.tcl)
+
+$(TOP)/vt.hash: FORCE $(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef
+	$(call content_hash,$(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
 	    $(TOP_VIEWS)/pcs_partition_FF.lib flow/vt_eco.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_5_vt.odb: $(TOP)/vt.hash
-	$(call run_stage,$(TOP)/logs/5_5_vt.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_vt \
+	$(call run_stage,$(TOP)/logs/5_5_vt.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_resize ECO_OUTPUT=5_5_vt \
 	    openroad -no_init -no_splash -exit flow/vt_eco.tcl)
 	@grep "^vt eco" $(TOP)/logs/5_5_vt.log
 vt-top: $(TOP)/5_5_vt.odb

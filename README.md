@@ -94,7 +94,7 @@ SIGNOFF PASS at every level signs the design off. `make model` also needs Rumur 
 | `make place-partition`, `make place-top` | synthesis, floorplan, power grid and placement of each level, with a database per stage |
 | `make cts-partition`, `global-route-partition`, `route-partition`, `eco-partition`, `final-partition` | clock tree and repair, global routing with a tie cell per constant pin, input port buffers, a buffer on each output port that logic or a distant cell drives, and repair, detailed routing, the routed-database ECO (on the extracted wires: any port buffer or tie still missing, slew repair, setup repair at SS with a 25 ps margin, hold repair at FF), then filler, netlist, extraction and GDS (`build/pcs_partition/6_final.gds`); the grid stage (`floorplan-partition`) builds the four extra M5 straps of each supply over each macro |
 | `make final-views-partition` | LEF abstract and Liberty at SS, TT and FF of the routed partition, one corner a session |
-| `make cts-top`, `global-route-top`, `route-top`, `eco-top`, `vt-top`, `final-top` | the same stages for the top on the partition's routed views (`TOP_VIEWS=` names other views); the clock-tree stage ends with a repair in the shift constraints; the grid stage respaces the V6 cuts of its via stacks; `eco-top` runs two ECOs, the first routing every net again, the second, on the first one's extraction, routing every wire again from the guides; `vt-top` then mends hold in both modes and slew by threshold swaps alone, on the second ECO's extraction, with no wire routed again |
+| `make cts-top`, `global-route-top`, `route-top`, `eco-top`, `resize-top`, `vt-top`, `final-top` | the same stages for the top on the partition's routed views (`TOP_VIEWS=` names other views); the clock-tree stage ends with a repair in the shift constraints; the grid stage respaces the V6 cuts of its via stacks; `eco-top` runs two ECOs, the first routing every net again, the second, on the first one's extraction, routing every wire again from the guides; `resize-top` upsizes the driver of any pin still over 105 ps of slew and routes only its nets again; `vt-top` then mends hold in both modes and slew by threshold swaps alone, on the resize stage's extraction, with no wire routed again |
 | `make signoff` | the whole build from a clean checkout (both levels to GDS with their ECOs, the partition's routed views), the sign-off of each level, `check-sim` and `check-layout`; hours on eight threads |
 | `signoff run signoff/pcs_partition.toml`, `signoff run signoff/dispur_pcs.toml` | the full sign-off of each level |
 | `make check-sim` | own simulation checks: scan shift through every chain at both levels, four-state reset check, ingress-to-FIFO latency, and the proofs of two surviving mutants, each with a self-test |
