@@ -50,5 +50,8 @@ if missing:
     print("cells without layout: " + " ".join(sorted(missing)))
     sys.exit(1)
 
-result.write(gds_file)
+# no dates in the header, so that the same layout gives the same bytes and sign-off records match
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(gds_file, options)
 print("written " + gds_file)
