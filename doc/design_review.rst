@@ -122,8 +122,9 @@ Plan review
        after the partitions' registers at SS. On the routed partition the forecast is 137 changes,
        0.17% of the cells, in run P5, 94 changes, 0.12%, in run P7 and 28 changes, 0.04%, in run
        P11. The top's is 85 changes, 0.27% of its cells (47 hold endpoints, 38 nets), after its
-       second ECO in run T13b, and 131 changes, 0.42% (98 hold endpoints, 33 nets), after its
-       threshold-swap stage in run T15.
+       second ECO in run T13b, 131 changes, 0.42% (98 hold endpoints, 33 nets), after its
+       threshold-swap stage in run T15, and 130 changes, 0.42% (98 hold endpoints, 32 nets), after
+       the resize stage in run T16.
    * - R11
      - serious
      - The floorplan stacks 2.5 + 124 + 5.5 = 132 um on a 130 um die, and 28,000 cells at depth 5 need

@@ -340,6 +340,28 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - 4,250
      - 1,223.9 x 180.1
      - p12_t15_rebuild.rst
+   * - P12b
+     - pcs_partition
+     - sign-off of run P12's database with a GDS without header dates (PASS)
+     - +3.5
+     - 0.0
+     - +3.2
+     - 0
+     - 0
+     - 11,897
+     - 149.0 x 166.6
+     - t16_resize.rst
+   * - T16
+     - dispur_pcs
+     - sign-off after the resize stage (OPEN, 28 passed; open: mutants)
+     - +11.5
+     - 0.0
+     - +0.5
+     - 99
+     - 0
+     - 4,250
+     - 1,223.9 x 180.1
+     - t16_resize.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and

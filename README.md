@@ -12,27 +12,24 @@ its register stations and the ingress retiming stage. The target is ASAP7 at 1.1
 ![pcs_partition after routing](runs/img/pcs_partition_route.png)
 
 The design is not signed off: the partition is, the top is not. The partition's full `signoff` run
-on run P12's final database, built by `make` from an empty build folder, ends **SIGNOFF PASS** (28
-checks; setup +3.5 ps at SS, hold +3.2 ps at FF, IR drop 0.50%, DRC 0, LVS, gatesim, mutants 28 of
-30, coverage 98.3% / 97.2%), with every recorded figure equal to run P11's in `runs/signoff.csv`
-(`runs/p12_t15_rebuild.rst`). The top (run T15) was built by `make` from the same empty folder
-through detailed routing, its two ECO stages (the first routes every net again, the second every
-wire again from the guides) and a last stage of threshold swaps that mends hold in both modes and
-slew without routing again. Its full `signoff` run ends SIGNOFF FAIL only on a pending row that no
-longer covered a miss; with the row removed, `--only slack,electrical` passes slack. So 26 checks
-pass, among them every setup and hold item in both modes and at every corner (setup +11.5 ps at
-SS, hold +0.5 ps at FF in `func` and +1.0 ps in `shift`), `drc` (deck on 468 of 2,337 windows, no
-judged marker), the clock checks (clock pin slew 57.8 ps at TT, port skew 37.4 ps), routing, LVS,
-IR drop 1.67%, gatesim and coverage. Open are slew on 1 pin (115.5 ps at SS, at most 110) and
-mutants (24 of 30). Its figures are the top's rows in `runs/signoff.csv`. Own checks: scan shift
-passes through every chain at both levels, and the simulation checks pass; the flat timing across
-both levels was last run on run T13 and failed there (setup -21.7 ps on top-to-partition paths that
-the partition's timing views show without the 5% late derate on its internal cells, ingress hold
-at FF -20.2 ps since the flat run takes the mean clock arrival over the partitions' registers too,
-and in `shift` -423.3 ps of hold from `core_rst_n` through the reset bypass to `ing_credit`); the
-top's hold buffers are 12.41% of its own cell area (limit under 8%): two HB4xp67 on each of its
-2,112 ingress inputs, see the specification, section Hold buffers and the
-B0 forecast. `signoff/pending` lists every open item of the sign-off with its figure. RTL freeze
+on its final database, built by `make` from an empty build folder, ends **SIGNOFF PASS** (28 checks;
+setup +3.5 ps at SS, hold +3.2 ps at FF, IR drop 0.50%, DRC 0, LVS, gatesim, mutants 28 of 30,
+coverage 98.3% / 97.2%; run P12, signed off again on a GDS without header dates in run P12b). The
+top (run T16) was built by `make` through detailed routing, its two ECO stages, a resize stage that
+gave the one pin left over the slew limit a stronger driver and routed only its nets again, and a
+last stage of threshold swaps. Its full `signoff` run ends SIGNOFF OPEN: 28 checks pass,
+among them every setup and hold item in both modes and at every corner (setup +11.5 ps at SS, hold
++0.5 ps at FF in `func`), `electrical` (no pin over 110 ps), `drc`, the clock checks, routing, LVS,
+IR drop, gatesim, coverage and `levels`. Open is the mutant score (24 of 30, bar 26), whose six
+survivors are in `signoff/pending`. Its figures are the top's rows in `runs/signoff.csv`. Own checks:
+scan shift passes through every chain at both levels, and the simulation checks pass. The flat
+timing across both levels, run on run T16's files, fails: setup -15.9 ps at SS on top-to-partition
+paths that the partition's timing views show without the 5% late derate on its internal cells,
+ingress hold at FF -15.7 ps since the flat run takes its port reference from a register chosen over
+the partitions' registers too, and in `shift` -418.5 ps of hold from `core_rst_n` through the reset
+bypass to `ing_credit`. The top's hold buffers are 12.41% of its own cell area (limit under 8%): two
+HB4xp67 on each of its 2,112 ingress inputs, see the specification, section Hold buffers and the B0
+forecast. `signoff/pending` lists every open item of the sign-off with its figure. RTL freeze
 starts from commit 254df35 (specification, section RTL freeze); the partition's checks were changed
 after it, with both synthesized netlists unchanged. Figures below name the run that made them
 (`runs/index.rst`; P: partition, T: top) or the testbench run on the same RTL.
@@ -41,26 +38,26 @@ after it, with both synthesized netlists unchanged. Figures below name the run t
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock | 1.125 GHz, setup met at SS with OCV | partition +3.5 ps at SS in `func`, +307.7 ps in `shift` (sign-off, PASS); top +11.5 ps at SS in `func`, +144.3 ps in `shift` (sign-off) | P12, T15 |
-| SerDes word clock | 805.66 MHz | partition +493.9 ps at SS, top +105.3 ps at SS, on the extracted wires (finishing report read with its SPEF; earlier records' +575.9 and +270.6 ps came from that report without the wires) | P12, T15 |
-| AHB clock | 500 MHz | +383.1 ps at SS on the top's extracted wires (finishing report) | T15 |
-| hold at FF | met | partition +3.2 ps at FF (sign-off, PASS); top +0.5 ps at FF in `func` and +1.0 ps in `shift`, met at every corner in both modes (sign-off) | P12, T15 |
-| max transition | 110 ps signal, 60 ps clock | partition met (sign-off, PASS); top: 1 pin over at SS (`place15108/A`, 115.5 ps), clock pins 57.8 ps at TT (sign-off) | P12, T15 |
-| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | in the SDC from the mean clock arrival, resets from the clock port; partition meets every port budget, port clock skew 19.4 ps (at most 44.4); top port skew 37.4 ps, passes | P12, T15 |
-| outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um (6.80:1) with an 11 um north strip; partitions 149.0 x 166.6 um, 57.40% after routing | T15, P12 |
-| channels | 10 um at most | 2.16 um (`make check-metrics-top`) | T15 |
-| layers | M2-M6 partition, top to M7, M8-M9 power | partition routed on M2-M6 (406,015 um of wire, none on M7); top on M2-M7 (340,827 um, 1,254 um on M7; sign-off routing check: 0 nets above M7) | P12, T15 |
-| SLVT share | 25% at most | 1.18% partition, 3.26% top, after routing (`make check-metrics-partition`, `check-metrics-top`) | P12, T15 |
-| hold buffers | under 8% of cell area | 4.66% partition; top 12.41% of its own cells, over the limit: two HB4xp67 on each of the 2,112 ingress data inputs, which the port budget (minimum delay 0 at the mean clock arrival) and the 5% derates on a clock about 460 ps from the port at FF call for; over the whole edge (top and eight partitions) 4.99% in run T13b | P12, T15 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.50% (sign-off, PASS); top 1.48% VDD, 1.67% VSS (sign-off) | P12, T15 |
-| B0 forecast | under 4% of instances changed | partition 28 changes (0.04%): 28 hold endpoints under 5 ps at FF; top 131 changes (0.42%): 98 hold endpoints, 33 nets over 85 ps at SS | P12, T15 |
+| core clock | 1.125 GHz, setup met at SS with OCV | partition +3.5 ps at SS in `func`, +307.7 ps in `shift` (sign-off, PASS); top +11.5 ps at SS in `func`, +144.3 ps in `shift` (sign-off) | P12b, T16 |
+| SerDes word clock | 805.66 MHz | partition +493.9 ps at SS, top +105.3 ps at SS, on the extracted wires (finishing report read with its SPEF; earlier records' +575.9 and +270.6 ps came from that report without the wires) | P12, T16 |
+| AHB clock | 500 MHz | +383.1 ps at SS on the top's extracted wires (finishing report) | T16 |
+| hold at FF | met | partition +3.2 ps at FF (sign-off, PASS); top +0.5 ps at FF in `func` and +1.0 ps in `shift`, met at every corner in both modes (sign-off) | P12b, T16 |
+| max transition | 110 ps signal, 60 ps clock | partition met (sign-off, PASS); top met, worst signal pin 97.5 ps at SS, clock pins 57.8 ps at TT (sign-off) | P12b, T16 |
+| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | in the SDC from the mean clock arrival, resets from the clock port; partition meets every port budget, port clock skew 19.4 ps (at most 44.4); top port skew 37.4 ps, passes | P12, T16 |
+| outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um (6.80:1) with an 11 um north strip; partitions 149.0 x 166.6 um, 57.40% after routing | T16, P12 |
+| channels | 10 um at most | 2.16 um (`make check-metrics-top`) | T16 |
+| layers | M2-M6 partition, top to M7, M8-M9 power | partition routed on M2-M6 (406,015 um of wire, none on M7); top on M2-M7 (340,826 um, 1,253 um on M7; sign-off routing check: 0 nets above M7) | P12, T16 |
+| SLVT share | 25% at most | 1.18% partition, 3.26% top, after routing (`make check-metrics-partition`, `check-metrics-top`) | P12, T16 |
+| hold buffers | under 8% of cell area | 4.66% partition; top 12.41% of its own cells, over the limit: two HB4xp67 on each of the 2,112 ingress data inputs, which the port budget (minimum delay 0 at the mean clock arrival) and the 5% derates on a clock about 460 ps from the port at FF call for; over the whole edge (top and eight partitions) 4.99% in run T13b | P12, T16 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.50% (sign-off, PASS); top 1.48% VDD, 1.67% VSS (sign-off) | P12b, T16 |
+| B0 forecast | under 4% of instances changed | partition 28 changes (0.04%): 28 hold endpoints under 5 ps at FF; top 130 changes (0.42%): 98 hold endpoints, 32 nets over 85 ps at SS | P12, T16 |
 | latency | 9 core cycles at most | FIFO write at core cycle 8 in every mode (`make check-latency`) | test=latency |
 | throughput | 2.77 blocks per core cycle or more | 2.7776 | test=workload |
 | peak blocks per cycle | 4 | 4 | test=workload |
-| mutants | 26 of 30 caught, 14 of 20 in control | partition 28 of 30 and 20 of 20 (sign-off); top 24 of 30 and 19 of 20 (sign-off), the six survivors in `signoff/pending`, two of them proved unobservable (`make check-mutant-proof`, `check-mutant-proof-underflow`), none of the others seen at a port under inputs that the specification allows | P12, T15 |
-| coverage | 90% of lines and branches | partition RTL 98.3% / 97.2%, top RTL 98.5% / 97.4% (sign-off) | P12, T15 |
+| mutants | 26 of 30 caught, 14 of 20 in control | partition 28 of 30 and 20 of 20 (sign-off); top 24 of 30 and 19 of 20 (sign-off, runs T15 and T16), the six survivors in `signoff/pending`, two of them proved unobservable (`make check-mutant-proof`, `check-mutant-proof-underflow`), none of the others seen at a port under inputs that the specification allows | P12, T15, T16 |
+| coverage | 90% of lines and branches | partition RTL 98.3% / 97.2%, top RTL 98.5% / 97.4% (sign-off) | P12b, T16 |
 | partition size | plan 28,000 cells | 63,527 cells after synthesis (sign-off count), 79,837 placed after routing and the ECO; FIFO_DEPTH 4 | P12 |
-| power | none stated | partition 79.8 mW on the workload at TT, of which the eight macros 59.2 mW; the top with its partitions 653.2 mW on the workload at TT (sign-off) | P12, T15 |
+| power | none stated | partition 79.8 mW on the workload at TT, of which the eight macros 59.2 mW; the top with its partitions 653.2 mW on the workload at TT (sign-off) | P12b, T16 |
 
 ## Repository
 
