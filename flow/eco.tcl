@@ -5,6 +5,7 @@ source $flow_dir/$::env(LEVEL)_routing.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/ports_and_ties.tcl
 source $flow_dir/wire_search.tcl
+source $flow_dir/drc_mend.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 
@@ -367,7 +368,13 @@ global_connect
 
 # Run P6's routing here stopped with DRT-1231 (a pin without an access point, on a net the
 # edits had not touched) after 70 minutes; the stage then fails rather than writing a database.
-detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
+# At the top the router stops at its 45th iteration, and what it leaves is mended by moving the
+# cells at each violation (flow/drc_mend.tcl): run T18's first ECO held one violation from its
+# 43rd iteration on, at about 18 minutes an iteration. The partition's router keeps its default.
+set end_iter [expr {$::env(LEVEL) eq "top" ? 45 : 0}]
+set left [route_and_mend $report_dir/${eco_output}_drc.rpt $end_iter 3 $incremental_args \
+    $result_dir/${eco_output}_unmended.odb]
+puts "eco: $left routing violations left"
 check_antennas -report_file $report_dir/${eco_output}_antennas.rpt
 
 write_db $result_dir/$eco_output.odb

@@ -129,7 +129,7 @@ $(PARTITION)/5_2_route.spef: $(PARTITION)/extract.hash
 	$(call run_stage,$(PARTITION)/logs/5_2_extract.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/extract.tcl)
 
 $(PARTITION)/eco.hash: FORCE $(PARTITION)/5_2_route.odb $(PARTITION)/5_2_route.spef
-	$(call content_hash,$(PARTITION)/5_2_route.odb $(PARTITION)/5_2_route.spef flow/eco.tcl flow/macro_straps.tcl flow/wire_search.tcl \
+	$(call content_hash,$(PARTITION)/5_2_route.odb $(PARTITION)/5_2_route.spef flow/eco.tcl flow/macro_straps.tcl flow/wire_search.tcl flow/drc_mend.tcl \
 	    flow/partition_routing.tcl flow/ports_and_ties.tcl $(PARTITION_LATE_COMMON))
 $(PARTITION)/5_3_eco.odb: $(PARTITION)/eco.hash
 	$(call run_stage,$(PARTITION)/logs/5_3_eco.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/eco.tcl)
@@ -298,7 +298,7 @@ $(TOP)/5_2_route.spef: $(TOP)/extract.hash
 	$(call run_stage,$(TOP)/logs/5_2_extract.log,env $(TOP_TREE_ENV) openroad -no_init -no_splash -exit flow/extract.tcl)
 
 $(TOP)/eco.hash: FORCE $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef
-	$(call content_hash,$(TOP)/5_2_route.odb $(TOP)/5_2_route.spef flow/eco.tcl flow/wire_search.tcl flow/top_routing.tcl flow/ports_and_ties.tcl $(TOP_LATE_COMMON))
+	$(call content_hash,$(TOP)/5_2_route.odb $(TOP)/5_2_route.spef flow/eco.tcl flow/wire_search.tcl flow/drc_mend.tcl flow/top_routing.tcl flow/ports_and_ties.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_3_eco.odb: $(TOP)/eco.hash
 	$(call run_stage,$(TOP)/logs/5_3_eco.log,env $(TOP_TREE_ENV) openroad -no_init -no_splash -exit flow/eco.tcl)
 
@@ -311,7 +311,7 @@ $(TOP)/5_3_eco.spef: $(TOP)/extract_eco.hash
 	$(call run_stage,$(TOP)/logs/5_3_extract.log,env $(TOP_LATE_ENV) EXTRACT_DB=5_3_eco openroad -no_init -no_splash -exit flow/extract.tcl)
 
 $(TOP)/eco2.hash: FORCE $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef
-	$(call content_hash,$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef flow/eco.tcl flow/wire_search.tcl flow/top_routing.tcl flow/ports_and_ties.tcl $(TOP_LATE_COMMON))
+	$(call content_hash,$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef flow/eco.tcl flow/wire_search.tcl flow/drc_mend.tcl flow/top_routing.tcl flow/ports_and_ties.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_4_eco.odb: $(TOP)/eco2.hash
 	$(call run_stage,$(TOP)/logs/5_4_eco.log,env $(TOP_LATE_ENV) ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_ROUTE=rewire \
 	    openroad -no_init -no_splash -exit flow/eco.tcl)

@@ -18,3 +18,9 @@ test-unit:
 	  $(UNIT_BUILD)/depth$$depth/Vlane_fifo_tb +seed=$(UNIT_SEED) || status=1; \
 	done; \
 	exit $$status
+
+# the reader of the detailed router's violation report, which the routed ECOs mend from
+.PHONY: test-drc-report
+test-drc-report:
+	@mkdir -p $(UNIT_BUILD)
+	UNIT_BUILD=$(UNIT_BUILD) tclsh tests/unit/drc_report_test.tcl
