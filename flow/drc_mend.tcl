@@ -181,7 +181,8 @@ proc route_and_mend {report end_iter rounds incremental_args checkpoint} {
         file copy -force $report [file rootname $report]_before_mend$round.rpt
         global_route -start_incremental
         mend_violations $violations 1.5 2.0
-        global_route -end_incremental {*}$incremental_args
+        global_route -end_incremental {*}$incremental_args \
+            -congestion_report_file [file rootname $report]_mend${round}_congestion.rpt
         global_connect
         detailed_route {*}$route_args
         set violations [read_drc_report $report]

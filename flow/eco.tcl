@@ -371,8 +371,13 @@ global_connect
 # At the top the router stops at its 45th iteration, and what it leaves is mended by moving the
 # cells at each violation (flow/drc_mend.tcl): run T18's first ECO held one violation from its
 # 43rd iteration on, at about 18 minutes an iteration. The partition's router keeps its default.
+# One mending round only: in run T19's first ECO the router, called again in the same session,
+# went on reporting the violation at the moved cell's old pin (net24968 at 89.19, 174.40 um),
+# where the written database has no shape of that net (its wire lies between 85.0 and 87.3 um),
+# so further rounds only moved cells again. The next stage, or sign-off's deck, judges the
+# mended wires from the written database.
 set end_iter [expr {$::env(LEVEL) eq "top" ? 45 : 0}]
-set left [route_and_mend $report_dir/${eco_output}_drc.rpt $end_iter 3 $incremental_args \
+set left [route_and_mend $report_dir/${eco_output}_drc.rpt $end_iter 1 $incremental_args \
     $result_dir/${eco_output}_unmended.odb]
 puts "eco: $left routing violations left"
 check_antennas -report_file $report_dir/${eco_output}_antennas.rpt
