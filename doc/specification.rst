@@ -1130,6 +1130,18 @@ without an access point (DRT-1231) at a register that had not changed. Its routi
 wires under the repairs, less: run T13b's sign-off left 3 hold endpoints within 5 ps and 2 pins over
 the slew limit.
 
+Both ECOs stop the top's detailed router at its 45th iteration and mend what it leaves in one round
+(``flow/drc_mend.tcl``). The spacing that run T18's first ECO held for over 50 iterations, and run
+T19's again from its 44th, lies between the M3 pad of a grid via stack (the M7 strap's drop to the
+rails, its pad ending 0.5 um off the strap's edge) and the only access to a hold cell's output pin,
+15 nm from it. Ripping up wires does not clear a pin that has one access; moving the cell does. The
+cells of each violating net within 1.5 um of the violation move 2 um away, are legalized with every
+other cell locked, and their nets, the nets with a wire within 1.5 um and the clock nets with a
+non-default rule are routed again. One round only: called again in the same session, the router
+kept the moved pin's old access in its own state and reported the violation where the written
+database had no shape of that net (run T19), so the next stage or sign-off's deck judges the result
+from the database.
+
 A pin that the second ECO's routing leaves over 105 ps of slew at SS gets a stronger driver in a
 resize stage (``5_4_resize``, ``flow/resize_eco.tcl``). The driver takes the weakest master of its
 function and threshold that brings its loads to 80 ps on the extracted wires, and only the resized
@@ -1495,7 +1507,10 @@ stage. The rest has to come from the partition's own tree, whose core_clk regist
 clock gates, so that every gated register is reached through two trees in series (291.7 to
 387.5 ps at SS, run P13). Clusters of 30 sinks in 40 um with BUFx16f in the buffer list took 34 ps
 off the partitions' mean at SS and halved their tree-stage hold cells in a trial of the tree stage
-(run P15), and ``-balance_levels`` changed nothing; neither is in the flow yet.
+(run P15), and ``-balance_levels`` changed nothing; neither is in the flow yet. Carried to the top
+(trials P18 and T20), that tree brought the top's registers 38 ps earlier at SS and took 19 of its
+4,903 tree-stage hold cells away: the window narrows by about a tenth of the latency saved, so the
+second attempt leaves two hold cells on each ingress input, as the reading above predicts.
 
 The port reference is the mean clock arrival over the top's own registers (interface
 specification, section Top ports), which is what sign-off measures with the partitions as timing
@@ -1769,17 +1784,19 @@ partition, T runs the top). The bench figures come from the testbench on the RTL
    * - partition sign-off, A0
      - SIGNOFF PASS
      - PASS, setup +3.5 ps at SS, hold +3.2 ps at FF, 406,020 um of wire on M2 to M6, IR drop 0.50%
-       (run P13, repeating run P12 on a new machine)
+       (run P16, repeating runs P12 and P13 on a new machine)
    * - partition sign-off, B0
      - SIGNOFF PASS within the change caps
      - PASS, 124 threshold swaps (0.16% of 79,837 cells), none moved, no wire routed again, hold
-       +0.95 ps at FF with 10 ps of uncertainty, setup +3.5 ps at SS (run P14)
+       +0.95 ps at FF with 10 ps of uncertainty, setup +3.5 ps at SS (run P17, repeating run P14)
    * - top sign-off, A0
      - SIGNOFF PASS
      - OPEN on the mutant score, setup +11.5 ps at SS, hold +0.5 ps at FF (run T16); the rebuild on
-       the derated views and the M6 trunk (run T18) stopped in its first ECO
+       the derated views and the M6 trunk (run T18) stopped in its first ECO; run T19 passed it by
+       the mending step and was in its second ECO at this record's commit
    * - top hold cells
      - under 8% of the top's cell area
-     - 12.41% (run T16); 4,903 hold cells at the tree stage of run T18 against 4,939 in T16
+     - 12.41% (run T16); 4,903 hold cells at the tree stage of runs T18 and T19 against 4,939 in
+       T16, and 4,884 on a shorter partition tree (trials P18 and T20)
 
 The top's open items are listed with their cause in the sign-off pending list and the README.

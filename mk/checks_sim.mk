@@ -1,9 +1,10 @@
 CHECKS_SIM := build/checks_sim
 CHECKS_SIM_THREADS := 4
 
-# databases or Verilog netlists, swapped for the final ones once they exist
-SCAN_PARTITION_DB ?= build/pcs_partition/4_2_place.odb
-SCAN_TOP_DB ?= build/dispur_pcs/4_2_place.odb
+# the final databases, which the chains ship in: check-sim runs after both levels are built
+# (make signoff); a placed database serves while working (SCAN_PARTITION_DB=...4_2_place.odb)
+SCAN_PARTITION_DB ?= build/pcs_partition/6_final.odb
+SCAN_TOP_DB ?= build/dispur_pcs/6_final.odb
 SCAN_SIMULATOR ?= verilator
 SCAN_TOP_BLOCKS ?= flat
 

@@ -395,6 +395,61 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - 4,183
      - 1,223.9 x 180.1
      - p13_t18_rebuild.rst
+   * - P16
+     - pcs_partition
+     - final, rebuilt by make from an empty build folder, sign-off (PASS)
+     - +3.5
+     - 0.0
+     - +3.2
+     - 0
+     - 0
+     - 11,897
+     - 149.0 x 166.6
+     - p16_t19_rebuild.rst
+   * - P17
+     - pcs_partition
+     - B0 ECO of P16, 124 threshold swaps, sign-off with the B0 constraints (PASS)
+     - +3.5
+     - 0.0
+     - +1.0 (10 ps uncertainty)
+     - n/r
+     - 0
+     - 11,897
+     - 149.0 x 166.6
+     - p16_t19_rebuild.rst
+   * - P18
+     - pcs_partition
+     - trial of a shorter tree (clusters of 30 in 40 um, BUFx16f) to global routing, scratch folder
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 149.0 x 166.6
+     - p16_t19_rebuild.rst
+   * - T20
+     - dispur_pcs
+     - trial tree stage on P18's views: 4,884 hold cells against T19's 4,903
+     - +19.0
+     - 0.0
+     - +5.1
+     - n/r
+     - n/r
+     - 4,116
+     - 1,223.9 x 180.1
+     - p16_t19_rebuild.rst
+   * - T19
+     - dispur_pcs
+     - second ECO (figures after global routing), the first ECO's router mended
+     - +0.2
+     - 0.0
+     - +5.5
+     - 0
+     - 1 reported after mending, none in the database
+     - 4,183
+     - 1,223.9 x 180.1
+     - p16_t19_rebuild.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and

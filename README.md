@@ -17,41 +17,42 @@ uncertainty, signal nets held to 85 ps of transition), with the clock tree, macr
 and power grid frozen, and at most 4% of each level's instances added or resized and 2% moved.
 
 **Status: not signed off, no release.** The partition is signed off in both revisions: its A0
-database, built by `make` from an empty build folder, ends **SIGNOFF PASS** (run P13, whose figures
-repeat run P12's), and its B0 ECO (run P14, 124 threshold swaps, no wire routed again) ends
+database, built by `make` from an empty build folder, ends **SIGNOFF PASS** (run P16, whose figures
+repeat runs P12 and P13), and its B0 ECO (run P17, 124 threshold swaps, no wire routed again) ends
 **SIGNOFF PASS** under the B0 constraints. The top is not. Its last complete build (run T16) ends
-SIGNOFF OPEN on the mutant score alone, with three of the design's own checks failing, and its
-rebuild on this flow (run T18) was still in its first ECO when it was stopped, its router held at one
-spacing violation beside a via stack in column 0's north strip. The top's B0 ECO has not been run,
-so no B0 top exists, and no hand-off of the top has been written. Release 1.0 is therefore not
-declared. Figures name the run that made them (`runs/index.rst`; P: partition, T: top) or the
-testbench run on the same RTL. RTL freeze starts from commit 254df35 (specification, section RTL
-freeze).
+SIGNOFF OPEN on the mutant score alone, with three of the design's own checks failing. Its rebuild
+on the derated views and the M6 trunk (run T19, same placement, tree and routing as run T18) passed
+the first ECO, whose router had held run T18 at one spacing beside a grid via stack in column 0's
+north strip, by the new mending step, and was in its second ECO at this status's commit. The top's
+B0 ECO has not been run, so no B0 top exists, and no hand-off of the top has been written. Release
+1.0 is therefore not declared. Figures name the run that made them (`runs/index.rst`; P: partition,
+T: top) or the testbench run on the same RTL. RTL freeze starts from commit 254df35
+(specification, section RTL freeze).
 
 | target | required | A0 | B0 |
 |---|---|---|---|
-| core clock | 1.125 GHz, setup met at SS with OCV | partition +3.5 ps (P13, PASS); top +11.5 ps in `func`, +144.3 ps in `shift` (T16) | partition +3.5 ps (P14, PASS); top not run |
-| SerDes word clock | 805.66 MHz | partition +493.9 ps at SS (P13); top +105.3 ps (T16, finishing report on the extracted wires) | partition +493.9 ps (P14) |
+| core clock | 1.125 GHz, setup met at SS with OCV | partition +3.5 ps (P16, PASS); top +11.5 ps in `func`, +144.3 ps in `shift` (T16) | partition +3.5 ps (P17, PASS); top not run |
+| SerDes word clock | 805.66 MHz | partition +493.9 ps at SS (P16); top +105.3 ps (T16, finishing report on the extracted wires) | partition +493.9 ps (P17) |
 | AHB clock | 500 MHz | top +383.1 ps at SS (T16, finishing report) | top not run |
-| hold at FF | met; B0 with 10 ps of hold uncertainty | partition +3.2 ps (P13, PASS); top +0.5 ps in `func`, +1.0 ps in `shift` (T16) | partition +0.95 ps with 10 ps of uncertainty (P14, PASS); top not run |
-| max transition | 110 ps signal (B0 85 ps), 60 ps clock | partition met (P13); top met, worst signal pin 97.5 ps at SS (T16) | partition met at 85 ps, worst 83.5 ps at SS (P14, PASS); top not run, 32 nets over 85 ps forecast (T16) |
-| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget (P13); top port skew 37.4 ps, passes (T16) | partition as A0 (P14) |
-| outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um, 6.80:1 (T16); partitions 149.0 x 166.6 um, 57.40% (P13) | frozen |
+| hold at FF | met; B0 with 10 ps of hold uncertainty | partition +3.2 ps (P16, PASS); top +0.5 ps in `func`, +1.0 ps in `shift` (T16) | partition +0.95 ps with 10 ps of uncertainty (P17, PASS); top not run |
+| max transition | 110 ps signal (B0 85 ps), 60 ps clock | partition met (P16); top met, worst signal pin 97.5 ps at SS (T16) | partition met at 85 ps, worst 83.5 ps at SS (P17, PASS); top not run, 32 nets over 85 ps forecast (T16) |
+| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget (P16); top port skew 37.4 ps, passes (T16) | partition as A0 (P17) |
+| outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um, 6.80:1 (T16); partitions 149.0 x 166.6 um, 57.40% (P16) | frozen |
 | channels | 10 um at most | 2.16 um (T16) | frozen |
-| layers | M2-M6 partition, top to M7, M8-M9 power | partition on M2-M6 (P13); top on M2-M7 (T16) | partition unchanged (P14) |
-| SLVT share | 25% at most | partition 1.18% (P13); top 3.26% (T16) | partition 1.19% (P14) |
-| hold buffers | under 8% of cell area | partition 4.66% (P13); **top 12.41%, open** (T16) | partition 4.66% (P14, swaps only) |
-| static IR drop | 1% partition, 2% top | partition 0.50% (P13); top 1.48% VDD, 1.67% VSS (T16) | partition as A0 (P14) |
-| B0 change caps | 4% added or resized, 2% moved | forecast: partition 28 changes (P13), top 130 (T16) | partition 124 of 79,837 cells (0.16%), 0 moved (P14); top not run |
+| layers | M2-M6 partition, top to M7, M8-M9 power | partition on M2-M6 (P16); top on M2-M7 (T16) | partition unchanged (P17) |
+| SLVT share | 25% at most | partition 1.18% (P16); top 3.26% (T16) | partition 1.19% (P17) |
+| hold buffers | under 8% of cell area | partition 4.66% (P16); **top 12.41%, open** (T16) | partition 4.66% (P17, swaps only) |
+| static IR drop | 1% partition, 2% top | partition 0.50% (P16); top 1.48% VDD, 1.67% VSS (T16) | partition as A0 (P17) |
+| B0 change caps | 4% added or resized, 2% moved | forecast: partition 28 changes (P16), top 130 (T16) | partition 124 of 79,837 cells (0.16%), 0 moved (P17); top not run |
 | latency | 9 core cycles at most | FIFO write at core cycle 8 in every mode (`make check-latency`) | RTL unchanged |
 | throughput | 2.77 blocks per core cycle or more | 2.7776 (test=workload) | RTL unchanged |
-| mutants | 26 of 30, 14 of 20 in control | partition 28 and 20 (P13); **top 24 and 19, open** (T16, and the mutants check of this flow's rebuild) | partition 28 and 20 (P14) |
-| coverage | 90% of lines and branches | partition 98.3% / 97.2% (P13); top 98.5% / 97.4% (T16) | partition as A0 (P14) |
+| mutants | 26 of 30, 14 of 20 in control | partition 28 and 20 (P16); **top 24 and 19, open** (T16, and the mutants check of this flow's rebuild) | partition 28 and 20 (P17) |
+| coverage | 90% of lines and branches | partition 98.3% / 97.2% (P16); top 98.5% / 97.4% (T16) | partition as A0 (P17) |
 | flat timing | met at SS and FF in both modes | **open** on run T16's files: setup -15.9 ps at SS, which needs the top rebuilt on the derated partition views; with the one port reference and the shift reset exception, hold +2.3 ps at FF in `func` and +23.1 ps at SS and +1.3 ps at FF in `shift` (against -15.7 and -418.5 ps before) | top not run |
-| power | none stated | partition 79.8 mW at TT on the workload (P13); top with its partitions 653.2 mW (T16) | partition 79.8 mW (P14) |
+| power | none stated | partition 79.8 mW at TT on the workload (P16); top with its partitions 653.2 mW (T16) | partition 79.8 mW (P17) |
 
 Closed: the partition in A0 and B0, the scan shift through every chain of both levels (partition on
-P13 and P14, top on T16), the four-state reset check, the latency check and the two mutant proofs.
+P16 and P17, top on T16), the four-state reset check, the latency check and the two mutant proofs.
 Open, each in `signoff/pending` with its figure and cause:
 
 - `dispur_pcs:mutants`: 24 of 30 (bar 26). The command's own proof does not decide the top's
@@ -62,14 +63,15 @@ Open, each in `signoff/pending` with its figure and cause:
   survivor changes timing that the interface leaves free.
 - `check-flat-timing`: run T16's files; the fixes (derated partition views, one port reference,
   the shift reset exception) are in the flow but the top has not been rebuilt on them to the end.
-- `check-metrics-top`: hold cells 12.41% of the top's cell area against 8%. One attempt so far, the
-  BUFx16f trunk on M6 (runs T17 and T18): 4,903 tree-stage hold cells against T16's 4,939. The
-  partition's own insertion delay is the next attempt (specification, section Hold buffers and the
-  B0 forecast): in trial P15 larger clusters and BUFx16f took 34 ps off the partition's mean at SS
-  and halved its tree-stage hold cells, which is not yet in the flow.
+- `check-metrics-top`: hold cells 12.41% of the top's cell area against 8% (T16). Two attempts so
+  far. The BUFx16f trunk on M6 (runs T17 to T19) left 4,903 tree-stage hold cells against T16's
+  4,939. A shorter partition tree (trials P18 and T20: clusters of 30 in 40 um with BUFx16f)
+  brought the top's registers 38 ps earlier at SS but left 4,884: each of the 2,112 ingress inputs
+  still needs two hold cells, since the derates' window shrinks by only a tenth of the latency
+  saved (specification, section Hold buffers and the B0 forecast).
 
-The figures come from commit 3ab3af7's flow (the partition's runs P13 and P14) and from commit
-4dc0019 (the top's run T16).
+The figures come from commit 2b92846's flow (the partition's runs P16 and P17, the top's run T19 to
+its first ECO, trials P18 and T20) and from commit 4dc0019 (the top's run T16).
 
 ## Repository
 
@@ -99,11 +101,11 @@ SIGNOFF PASS at every level signs the design off. `make model` also needs Rumur 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: FIFO unit bench, sign-off function checks of both levels (lock, design, bench, and coverage and mutants at the partition), the partition flow through global placement with the early sign-off check and the floorplan check, the early check of the top, and the latency check with its self-test |
+| `make ci` | the test command: FIFO unit bench, the reader of the detailed router's violation report, sign-off function checks of both levels (lock, design, bench, and coverage and mutants at the partition), the partition flow through global placement with the early sign-off check and the floorplan check, the early check of the top, and the latency check with its self-test |
 | `make place-partition`, `make place-top` | synthesis, floorplan, power grid and placement of each level, with a database per stage |
 | `make cts-partition`, `global-route-partition`, `route-partition`, `eco-partition`, `final-partition` | clock tree and repair, global routing with a tie cell per constant pin, input port buffers, a buffer on each output port that logic or a distant cell drives, and repair, detailed routing, the routed-database ECO (on the extracted wires: any port buffer or tie still missing, slew repair, setup repair at SS with a 25 ps margin, hold repair at FF), then filler, netlist, extraction and GDS (`build/pcs_partition/6_final.gds`); the grid stage (`floorplan-partition`) builds the four extra M5 straps of each supply over each macro |
 | `make final-views-partition` | LEF abstract and Liberty at SS, TT and FF of the routed partition, one corner a session |
-| `make cts-top`, `global-route-top`, `route-top`, `eco-top`, `resize-top`, `vt-top`, `final-top` | the same stages for the top, the tree, routing and first ECO on the partition's global-route views (`TREE_VIEWS`) and the rest on its final views (`TOP_VIEWS`); the clock-tree stage ends with a repair in the shift constraints; the grid stage respaces the V6 cuts of its via stacks; `eco-top` runs two ECOs, the first routing every net again, the second, on the first one's extraction, routing every wire again from the guides; `resize-top` upsizes the driver of any pin still over 105 ps of slew and routes only its nets again; `vt-top` then mends hold in both modes and slew by threshold swaps alone, on the resize stage's extraction, with no wire routed again |
+| `make cts-top`, `global-route-top`, `route-top`, `eco-top`, `resize-top`, `vt-top`, `final-top` | the same stages for the top, the tree, routing and first ECO on the partition's global-route views (`TREE_VIEWS`) and the rest on its final views (`TOP_VIEWS`); the clock-tree stage ends with a repair in the shift constraints; the grid stage respaces the V6 cuts of its via stacks; `eco-top` runs two ECOs, the first routing every net again, the second, on the first one's extraction, routing every wire again from the guides, each with its router stopped at the 45th iteration and one mending round that moves the cells at what it leaves (`flow/drc_mend.tcl`); `resize-top` upsizes the driver of any pin still over 105 ps of slew and routes only its nets again; `vt-top` then mends hold in both modes and slew by threshold swaps alone, on the resize stage's extraction, with no wire routed again |
 | `make signoff` | the whole build from a clean checkout (A0 of both levels to GDS with their ECOs, the top's tree and routing beside the partition's routing, then B0 of both levels), the sign-off of every level, `check-sim`, `check-layout` and `b0-checks`; about seven hours to the top's final database on fifteen cores, and more than one eight-hour session as things stand, since the top's first ECO alone took over two hours in run T18 |
 | `signoff run signoff/pcs_partition.toml`, `signoff run signoff/dispur_pcs.toml` | the full sign-off of each level |
 | `make check-sim` | own simulation checks: scan shift through every chain at both levels, four-state reset check, ingress-to-FIFO latency, and the proofs of two surviving mutants, each with a self-test |
@@ -114,3 +116,4 @@ SIGNOFF PASS at every level signs the design off. `make model` also needs Rumur 
 | `make b0-checks` | the own checks on B0: metrics and forecast, scan shift and flat timing under the B0 constraints |
 | `make model` | the Murphi models (outside CI) |
 | `make test-unit` | the lane FIFO at depths 3, 4 and 5 |
+| `make test-drc-report` | the reader of the detailed router's violation report, on a good report and on four it must refuse |
