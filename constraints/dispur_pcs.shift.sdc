@@ -96,12 +96,10 @@ set_input_delay -clock serdes_clk -min 0 [get_ports serdes_rst_n]
 # reset; that path is timed from the input delay to the tester's output delay.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports {core_rst_n serdes_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {core_rst_n serdes_rst_n}] -to [all_registers]
-# The tester holds both resets released from before the first shift edge to after the last, since
-# a reset would clear the chains, so the credit outputs never see a reset edge near a shift edge.
-# Their hold check from the reset ports, which no timing reference of the two ports could meet
-# (the input counts from the clock port, the output from the registers' mean arrival 780 ps
-# later), is therefore void.
-set_false_path -hold -from [get_ports core_rst_n] -to [get_ports ing_credit*]
+# The hold check from core_rst_n to the credit outputs, through each partition's reset bypass,
+# exists only in flat timing, since the partition's timing view carries no arc from its reset
+# input to its credit outputs: its exception is in dispur_pcs.shift.flat.sdc, which the
+# flat check reads after this file.
 
 # clock domain crossings
 # The crossings keep their functional bound of one core period, and their hold check against

@@ -96,13 +96,14 @@ routing start while the partition is routed. Neither set ships.
 Runs behind the views
 ---------------------
 
-The partition's A0 views come from run P13, which make built from an empty build folder and which
-signs off, and its B0 views from run P14, the B0 ECO of P13's database, which also signs off. The
-pin order of the two is the same, row for row, as the B0 hand-off requires. The last top that
-reached its final database is run T16's, from which the GDS, netlists, SPEF and constraints were
-handed off; its LEF, Liberty and pin order were not written then. The top's rebuild on the present
-flow (run T18) had not reached its final database, and the top's B0 ECO has not run, so ``make
-handoff`` can't yet write the top of either revision and stops there.
+The partition's A0 views come from run P16, which make built from an empty build folder and which
+signs off (its figures repeat runs P12 and P13), and its B0 views from run P17, the B0 ECO of P16's
+database, which also signs off. The
+pin order of the two is the same, row for row, as the B0 hand-off requires. The top's rebuild on the present
+flow (run T19) reached its final database, whose sign-off fails on one clock pin's slew at TT and on a
+shift exception since moved to the flat check's constraints. ``make handoff`` was not run on it this
+session, and the top's B0 ECO was stopped in its routing, so no hand-off of the top exists for
+either revision.
 
 Pin order
 =========
@@ -236,9 +237,9 @@ setup. The minimum delays are 0, so the data may change no earlier than the refe
    * - ``ing_valid``, ``ing_port``, ``ing_data``
      - input 400 ps
      - ``core_clk`` mean at the top's registers
-     - mean 702.3 ps at SS after the tree with the M6 trunk (run T18, 686.9 to 751.2 ps); before it,
-       mean 780.2 ps at SS after the tree (run T15), 732 to 831 ps at SS on the extracted wires of
-       run T15's final database, about 460 ps at FF (run T10)
+     - retiming registers at a mean of 715.7 ps at SS (700.1 to 746.1 ps) and 446.4 ps at FF (436.0
+       to 464.2 ps) on the sign-off's extracted wires of run T19 (``scripts/column_latency.tcl``);
+       mean 702.3 ps at SS after its tree stage
    * - ``ing_credit``
      - output 490 ps
      - ``core_clk`` mean at the top's registers
@@ -256,8 +257,9 @@ setup. The minimum delays are 0, so the data may change no earlier than the refe
      - their clock ports
      - none, timed from the port
 
-The top's registers on the ``core_clk`` ports stand within 44.4 ps of the mean (37.4 ps at SS in run
-T16's sign-off), and at FF the columns' means spread from 438 to 479 ps in run T10's sign-off.
+The top's registers on the ``core_clk`` ports stand within 55.2 ps of the mean (port skew in run
+T19's sign-off), and the columns' means spread from 707.8 to 728.8 ps at SS and from 442.0 to
+452.7 ps at FF (run T19, column table in its run record).
 ``ser_data`` leaves the partitions' registers without a top register between, so the trunk, the
 partitions' own tree and the output path all count against its 435 ps budget, and the Liberty's arcs
 from ``serdes_clk`` to ``ser_data`` hold that whole path. In ``shift`` every port is timed against the
@@ -314,8 +316,8 @@ block's drop figures hold for that array or a denser one.
      - 804 for each supply, three along each M9 strap under its pad
 
 The static IR-drop budget of 3% per rail is split into 2% for the top and 1% for each partition, so
-the chip's own grid up to the bumps is outside the block's budget. Run T16's sign-off read 1.48% on
-``VDD`` and 1.67% on ``VSS`` at the top with this array. Each residue macro counts 1.2 mW.
+the chip's own grid up to the bumps is outside the block's budget. Run T19's sign-off read 1.665% at
+the top with this array (1.48% on ``VDD`` and 1.67% on ``VSS`` in run T16's). Each residue macro counts 1.2 mW.
 
 Encoder obligations
 ===================
@@ -387,7 +389,7 @@ macro's own timing or power is therefore an estimate:
 * the clock tree to the macros' ``wclk`` and ``rclk``, which the tree builder aligns by the macro's
   insertion delay from the same view and which arrives about 78 ps ahead of the flip-flops that
   launch the macro inputs (run P5),
-* the macros' power, a fixed 1.2 mW each, so 76.8 mW of run T16's 653.2 mW on the workload at TT, and
+* the macros' power, a fixed 1.2 mW each, so 76.8 mW of run T19's 653.2 mW on the workload at TT, and
   the static IR drop at the macros, which rests on it.
 
 No data port of either level reaches a macro without a register between, so the data arcs of the

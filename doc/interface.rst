@@ -134,7 +134,11 @@ Top ports
 between. For sign-off every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with
 10 fF. The ``shift`` budget applies to every port in that mode. In ``shift`` the tester holds
 ``core_rst_n`` and ``serdes_rst_n`` released from before the first shift edge to after the last,
-since a reset would clear the chains.
+since a reset would clear the chains. The hold check from ``core_rst_n`` through each partition's
+reset bypass to ``ing_credit`` is therefore void in ``shift``. That path exists only in flat timing
+(the partition's timing view has no arc from its reset input to its credit outputs), so its
+exception stands in ``constraints/dispur_pcs.shift.flat.sdc``, which the flat check reads after the
+mode's constraints, and not in the constraints that the flow and sign-off read.
 
 Each budget counts from the mean arrival of its clock at the top's own registers of that clock,
 taken at each corner with the eight partitions as hardened blocks, so the registers inside the

@@ -1791,12 +1791,13 @@ partition, T runs the top). The bench figures come from the testbench on the RTL
        +0.95 ps at FF with 10 ps of uncertainty, setup +3.5 ps at SS (run P17, repeating run P14)
    * - top sign-off, A0
      - SIGNOFF PASS
-     - OPEN on the mutant score, setup +11.5 ps at SS, hold +0.5 ps at FF (run T16); the rebuild on
-       the derated views and the M6 trunk (run T18) stopped in its first ECO; run T19 passed it by
-       the mending step and was in its second ECO at this record's commit
+     - FAIL on one clock pin at 60.8 ps at TT and on a shift exception since moved to the flat
+       check's constraints, OPEN on the mutant score; setup +17.9 ps at SS, hold +5.0 ps at FF,
+       IR drop 1.665% (run T19, on the derated views and the M6 trunk); flat timing met in both
+       modes at SS and FF
    * - top hold cells
      - under 8% of the top's cell area
-     - 12.41% (run T16); 4,903 hold cells at the tree stage of runs T18 and T19 against 4,939 in
-       T16, and 4,884 on a shorter partition tree (trials P18 and T20)
+     - 12.42% (run T19; 12.41% in T16); 4,903 hold cells at the tree stage of runs T18 and T19
+       against 4,939 in T16, and 4,884 on a shorter partition tree (trials P18 and T20)
 
 The top's open items are listed with their cause in the sign-off pending list and the README.

@@ -441,13 +441,13 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - p16_t19_rebuild.rst
    * - T19
      - dispur_pcs
-     - second ECO (figures after global routing), the first ECO's router mended
-     - +0.2
+     - final, sign-off FAIL (one clock pin at 60.8 ps at TT, one shift exception since moved), mutants open; flat timing met
+     - +17.9
      - 0.0
-     - +5.5
+     - +4.0
      - 0
-     - 1 reported after mending, none in the database
-     - 4,183
+     - 0
+     - 4,239
      - 1,223.9 x 180.1
      - p16_t19_rebuild.rst
 

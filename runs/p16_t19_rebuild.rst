@@ -176,13 +176,222 @@ with this trial (about 460 ps in run T10's sign-off, less the 25 ps). The trial'
 signed-off database for a 0.4% gain in the top's hold cells, though the top's 14 ps of setup may
 justify it in a later rebuild of both levels.
 
-State at this record's commit
------------------------------
+Top, run T19: second ECO to the final database
+----------------------------------------------
 
-The top's second ECO (``5_4_eco``, every wire routed again from the guides in a new session) was
-running, its router at 5 violations after its 15th iteration; the resize, threshold and finishing
-stages and the top's sign-off follow it. The partition's own checks pass on P16 and P17:
+.. list-table:: Top stages after the first ECO, run T19
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - extraction, second ECO
+     - 19, 3,187
+     - 12 resized and 137 buffers for slew, 71 threshold swaps for setup, 10 hold cells and 1 in the
+       shift pass; every wire routed again from the guides, 0 violations at the 41st iteration, so
+       nothing to mend
+   * - extraction, resize stage
+     - 16, 853
+     - one driver over 105 ps, 18 nets routed again, 0 violations
+   * - extraction, threshold stage
+     - 21, 47
+     - 5 threshold swaps (1 hold endpoint in ``func``, 3 of 4 in shift)
+   * - finishing, GDS, picture
+     - 56, 17, 6
+     - setup +12.5 ps and hold +20.1 ps at SS for core_clk in the finishing report; core_clk at the
+       top's registers 694.1 to 754.5 ps at SS (mean 716.9 ps)
+
+The second ECO, in a new session on the mended database, routed clean, so the mended first ECO's
+database holds no violation that its router could not clear. ``make signoff-a0`` was stopped once
+on the way: commit 9c88b23 changed ``flow/eco.tcl`` and ``flow/drc_mend.tcl`` while the top was in
+its second ECO, and ``make final-top`` then began the partition's ECO again, since both files are
+among its inputs. It was stopped, and the finishing stage was run with the routed databases kept::
+
+    make THREADS=8 final-top -o build/dispur_pcs/5_5_vt.odb -o build/pcs_partition/6_final.gds \
+        -o build/pcs_partition/6_final.odb
+
+A later ``make`` on this build folder runs both levels' ECOs again on commit 9c88b23's one mending
+round, which at the partition changes nothing (it had nothing to mend) and at the top gives a first
+ECO without T19's second and third rounds.
+
+Column latency and ingress hold (``scripts/column_latency.tcl`` on the final database with the
+sign-off's extracted wires of each corner): core_clk at the retiming registers of each column, the
+arrival at the column's partition clock pin and the worst hold slack from the ingress ports into the
+column's retiming registers.
+
+.. list-table:: Column latency, run T19 (ps)
+   :header-rows: 1
+
+   * - Column
+     - SS min / mean / max
+     - SS partition pin
+     - SS ingress hold
+     - FF min / mean / max
+     - FF partition pin
+     - FF ingress hold
+   * - 0
+     - 721.1 / 728.8 / 746.1
+     - 344.7
+     - +62.0
+     - 446.5 / 452.3 / 464.2
+     - 229.8
+     - +15.1
+   * - 1
+     - 708.4 / 716.3 / 728.5
+     - 339.1
+     - +65.1
+     - 436.5 / 444.7 / 453.4
+     - 224.6
+     - +17.7
+   * - 2
+     - 704.9 / 713.9 / 725.5
+     - 339.3
+     - +71.8
+     - 436.1 / 442.5 / 450.5
+     - 226.1
+     - +22.3
+   * - 3
+     - 703.7 / 710.6 / 727.1
+     - 338.0
+     - +74.3
+     - 436.0 / 442.6 / 454.5
+     - 224.8
+     - +21.4
+   * - 4
+     - 708.1 / 718.7 / 729.5
+     - 346.6
+     - +68.1
+     - 440.1 / 450.4 / 458.1
+     - 232.5
+     - +14.1
+   * - 5
+     - 713.2 / 720.1 / 732.0
+     - 353.2
+     - +66.6
+     - 446.1 / 452.7 / 460.7
+     - 238.9
+     - +12.0
+   * - 6
+     - 700.1 / 707.8 / 730.0
+     - 338.3
+     - +77.8
+     - 436.0 / 442.0 / 457.5
+     - 225.7
+     - +23.5
+   * - 7
+     - 701.4 / 708.2 / 729.4
+     - 343.3
+     - +49.0
+     - 437.4 / 443.6 / 458.0
+     - 230.7
+     - +6.0
+   * - all (2,442 registers)
+     - 700.1 / 715.7 / 746.1
+     -
+     -
+     - 436.0 / 446.4 / 464.2
+     -
+     -
+
+The columns' means spread over 21 ps at SS and 11 ps at FF, and the retiming registers see about
+446 ps of clock at FF (about 460 ps in run T10). At SS the mean was 702.3 ps after the tree stage
+(placement estimate) and is 715.7 ps on the sign-off's extraction. The ingress hold is met in every
+column with the repairs' hold cells in place, by 6.0 ps at the least (column 7).
+
+Pictures: ``runs/img/dispur_pcs_route.png`` (whole top, finishing stage) and, from
+``scripts/layout_detail.py`` on the final DEF with the partition's final LEF, the west end with
+column 0 (``runs/img/dispur_pcs_t19_west.png``, 0 to 175 um by the whole height), its north strip
+(``dispur_pcs_t19_north.png``, 164 to 180.1 um: the retiming registers, register station and trunk
+tap) and its south strip (``dispur_pcs_t19_south.png``, 0 to 6 um).
+
+Sign-off of run T19 and the own checks
+--------------------------------------
+
+``signoff run signoff/dispur_pcs.toml -j 12 --record`` on the final database (51 minutes, 49 of them
+in the drc check, beside the checks below)::
+
+    SIGNOFF FAIL dispur_pcs (not signed off): 26 passed; failed: clocks, exceptions; open: mutants;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+    FAIL  clocks      slew/func/TT and slew/shift/TT: 60.848 ps (at most 60),
+                      g_column[5].u_station.response_valid_in/CLK; 1 of 4738 pins over
+    FAIL  exceptions  paths: 1 of 20 exceptions match no path in any mode:
+                      set_false_path at constraints/dispur_pcs.shift.sdc:104
+    OPEN  mutants     all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+Everything else passes: slack (setup +17.9 ps at SS in ``func``, +129.0 ps in shift; hold +5.0 ps at
+FF in ``func`` and +4.0 ps in shift), electrical, corners, drc, lvs, levels (on P16's sign-off),
+IR drop 1.665% (limit 2%), port skew 55.2 ps, clock skew 80.8 ps, power 653.2 mW at TT on the
+workload with the partitions, 333,384 um of wire, 4,238.6 um2 of the top's own cells. Its figures
+replace run T16's top rows in ``runs/signoff.csv``.
+
+The exception failure is the shift reset hold exception of commit 460bc3e: the path from
+``core_rst_n`` through each partition's reset bypass to ``ing_credit*`` exists only in flat timing,
+since the partition's timing view has no arc from its reset input to its credit outputs. The
+exception moves to ``constraints/dispur_pcs.shift.flat.sdc`` (and its B0 twin), which
+``scripts/flat_timing.tcl`` reads after the mode's constraints. Neither the flow nor sign-off sees
+the path, so T19's databases are those that the changed constraints would give; a rebuild still
+reruns the top from its tree stage, whose inputs include the shift constraints. ``signoff run
+signoff/dispur_pcs.toml --only exceptions --out build/signoff_exceptions`` on the changed files::
+
+    PASS  exceptions   3 of 3 items passed
+    SIGNOFF PARTIAL dispur_pcs (not signed off): 1 passed; not run: ...
+
+The clock slew miss (0.85 ps over, one register of column 5's register station, at TT) is listed in
+``signoff/pending`` as ``dispur_pcs:clocks``; its driver and wire were not read this session.
+
+Own checks on T19:
+
+* ``make check-flat-timing`` (sign-off's netlists and extracted wires, the eight partition copies
+  flat): passes in both modes at both corners. ``func`` setup +3.5 ps and hold +19.4 ps at SS,
+  setup +193.5 ps and hold +3.2 ps at FF; shift setup +66.5 ps and hold +22.2 ps at SS, setup
+  +322.1 ps and hold +6.2 ps at FF. The shift session at SS ran before the exception moved and again
+  after it (``pass flat-only constraints read``), with the same figures. Run T16's files had failed
+  with setup -15.9 ps at SS: the top built on the derated views closes it. Its pending row is
+  removed.
+* ``make check-metrics-top``: fails on the hold-cell share alone, 5,164 hold cells, 526.5 of
+  4,238.6 um2, 12.42% against 8%; SLVT 3.03%, utilization 57.40% in every partition, aspect 6.80:1,
+  channels 2.16 um, B0 forecast 38 changes of 31,185 cells (no hold endpoint under 5 ps at FF, 38
+  signal nets over 85 ps at SS). The B0 top's goal caps in ``signoff/dispur_pcs_b0.toml`` now count
+  against these 31,185 cells (1,247 changed, 623 moved).
+* ``make check-scan-top`` on the final databases of both levels (the partitions flat): all 52 chains
+  shift (``scan dispur_pcs: pass, 52 chains shifted``, 193 s).
+* ``make check-flat-timing-selftest`` passes with the flat-only constraints in the script (missing
+  parasitics, missing timing view and unannotated drivers each fail the check).
+
+Top B0, begun
+-------------
+
+``make THREADS=3 b0-top`` ran ``eco/dispur_pcs_b0.tcl`` on T19's final database with the partition's
+B0 views beside the sign-off. Its repair part finished::
+
+    b0 eco A0 database, functional: setup 17.9 ps, hold -0.7 ps, 1 hold endpoints under 0, 96 signal pins over 85 ps
+    b0 eco: 76 drivers of signal pins over 83.0 ps at SS
+    b0 eco func: 18 of 21 hold endpoints at or over 2.0 ps by swaps, deficit 1.7 ps
+    b0 eco func: 0 hold endpoints under 2.0 ps after hold repair
+    b0 eco shift: 0 hold endpoints under 2.0 ps after hold repair
+    b0 eco functional again: setup 17.9 ps, hold 2.1 ps, 0 hold endpoints under 0, 0 signal pins over 85 ps
+    b0 eco: 18 new cells or cells on another footprint to place
+    b0 eco: 198 nets routed again
+
+Its router, on three threads, read 2,340 violations after its first iteration, at about 15 minutes
+an iteration, and the stage was stopped to give the sign-off and the checks the cores; no B0 top
+database exists. (The shift line's setup of -1,641 ps is the scan ports timed at the functional
+period in that session, where setup is not judged.)
+
+Partition's own checks
+----------------------
+
 ``make check-metrics-partition`` (SLVT 1.18%, hold cells 4.66%, utilization 57.40%, forecast 28
-changes), ``make check-scan-partition`` on the final database (six chains), and the same two on the
-B0 database; ``make check-sim`` passes its 11 checks (the scan checks there on the placed databases
-of this build, since the final ones did not yet exist at the top).
+changes) and ``make check-scan-partition`` on the final database (six chains) pass on P16, and the
+same two pass on P17's B0 database. ``make check-sim`` passed its 11 checks, its scan checks on this
+build's placed databases; the scan checks now take the final databases by default.
+
+State at the stop
+-----------------
+
+Open on the top: the clock pin at 60.8 ps at TT (``dispur_pcs:clocks``), the hold-cell share
+(12.42%, two attempts), the mutant score (``tool:`` row), a full sign-off on the moved shift
+exception, the B0 ECO's routing and its sign-off, and the hand-off of the top. The build folder holds
+T19's final database and its sign-off; a later ``make`` reruns the top from its tree stage, since the
+shift constraints and the ECO scripts are among its inputs.

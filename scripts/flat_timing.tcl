@@ -171,6 +171,13 @@ if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
 read_sdc [dict get $files top_sdc]
+# exceptions for paths that only flat timing has (a partition's view carries no such arc), kept
+# beside the mode's constraints as NAME.flat.sdc
+set flat_sdc [file rootname [dict get $files top_sdc]].flat.sdc
+if {[file exists $flat_sdc]} {
+    read_sdc $flat_sdc
+    pass "flat-only constraints read: $flat_sdc"
+}
 if {[array exists ::clock_arrival::chosen]} {
     foreach key [lsort [array names ::clock_arrival::chosen]] {
         lassign [split $key ,] clock label

@@ -97,12 +97,12 @@ to = ["u_part*.scan_in"]
 modes = ["func"]
 reason = "the scan inputs carry nothing in functional mode, where scan_en = 0 holds every partition's scan multiplexers on their functional data"
 
-# change caps of the B0 ECO, against the 31,280 cells of the A0 database
+# change caps of the B0 ECO, against the 31,185 cells of the A0 database (run T19; 31,280 in T16)
 [[goal]]
 figure = "b0_cells_changed"
 value = "cells_added + cells_resized"
-max = 1251                       # 4% of 31,280
+max = 1247                       # 4% of 31,185
 
 [[goal]]
 figure = "cells_moved"
-max = 625                        # 2% of 31,280
+max = 623                        # 2% of 31,185

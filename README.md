@@ -19,41 +19,43 @@ and power grid frozen, and at most 4% of each level's instances added or resized
 **Status: not signed off, no release.** The partition is signed off in both revisions: its A0
 database, built by `make` from an empty build folder, ends **SIGNOFF PASS** (run P16, whose figures
 repeat runs P12 and P13), and its B0 ECO (run P17, 124 threshold swaps, no wire routed again) ends
-**SIGNOFF PASS** under the B0 constraints. The top is not. Its last complete build (run T16) ends
-SIGNOFF OPEN on the mutant score alone, with three of the design's own checks failing. Its rebuild
-on the derated views and the M6 trunk (run T19, same placement, tree and routing as run T18) passed
-the first ECO, whose router had held run T18 at one spacing beside a grid via stack in column 0's
-north strip, by the new mending step, and was in its second ECO at this status's commit. The top's
-B0 ECO has not been run, so no B0 top exists, and no hand-off of the top has been written. Release
-1.0 is therefore not declared. Figures name the run that made them (`runs/index.rst`; P: partition,
-T: top) or the testbench run on the same RTL. RTL freeze starts from commit 254df35
-(specification, section RTL freeze).
+**SIGNOFF PASS** under the B0 constraints. The top is not. Its rebuild on the derated partition views
+and the M6 trunk (run T19) reached its final database, and its sign-off ends SIGNOFF FAIL on three
+items: one clock pin 0.85 ps over the 60 ps clock slew limit at TT, one shift exception that matches
+no path with the partitions as timing views (moved since to the flat check's own constraints, and
+`signoff run --only exceptions` then passes), and the mutant score, which is on the pending list.
+The flat timing check now passes on the top in both modes at both corners. The top's hold-cell share
+(12.42%) still misses its bar after two attempts. The top's B0 ECO was begun and stopped in its
+routing, so no B0 top exists, and no hand-off of the top has been written. Release 1.0 is therefore
+not declared. Figures name the run that made them (`runs/index.rst`; P: partition, T: top) or the
+testbench run on the same RTL. RTL freeze starts from commit 254df35 (specification, section RTL
+freeze).
 
 | target | required | A0 | B0 |
 |---|---|---|---|
-| core clock | 1.125 GHz, setup met at SS with OCV | partition +3.5 ps (P16, PASS); top +11.5 ps in `func`, +144.3 ps in `shift` (T16) | partition +3.5 ps (P17, PASS); top not run |
-| SerDes word clock | 805.66 MHz | partition +493.9 ps at SS (P16); top +105.3 ps (T16, finishing report on the extracted wires) | partition +493.9 ps (P17) |
-| AHB clock | 500 MHz | top +383.1 ps at SS (T16, finishing report) | top not run |
-| hold at FF | met; B0 with 10 ps of hold uncertainty | partition +3.2 ps (P16, PASS); top +0.5 ps in `func`, +1.0 ps in `shift` (T16) | partition +0.95 ps with 10 ps of uncertainty (P17, PASS); top not run |
-| max transition | 110 ps signal (B0 85 ps), 60 ps clock | partition met (P16); top met, worst signal pin 97.5 ps at SS (T16) | partition met at 85 ps, worst 83.5 ps at SS (P17, PASS); top not run, 32 nets over 85 ps forecast (T16) |
-| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget (P16); top port skew 37.4 ps, passes (T16) | partition as A0 (P17) |
-| outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um, 6.80:1 (T16); partitions 149.0 x 166.6 um, 57.40% (P16) | frozen |
-| channels | 10 um at most | 2.16 um (T16) | frozen |
-| layers | M2-M6 partition, top to M7, M8-M9 power | partition on M2-M6 (P16); top on M2-M7 (T16) | partition unchanged (P17) |
-| SLVT share | 25% at most | partition 1.18% (P16); top 3.26% (T16) | partition 1.19% (P17) |
-| hold buffers | under 8% of cell area | partition 4.66% (P16); **top 12.41%, open** (T16) | partition 4.66% (P17, swaps only) |
-| static IR drop | 1% partition, 2% top | partition 0.50% (P16); top 1.48% VDD, 1.67% VSS (T16) | partition as A0 (P17) |
-| B0 change caps | 4% added or resized, 2% moved | forecast: partition 28 changes (P16), top 130 (T16) | partition 124 of 79,837 cells (0.16%), 0 moved (P17); top not run |
+| core clock | 1.125 GHz, setup met at SS with OCV | partition +3.5 ps (P16, PASS); top +17.9 ps in `func`, +129.0 ps in `shift` (T19) | partition +3.5 ps (P17, PASS); top not run |
+| SerDes word clock | 805.66 MHz | partition +493.9 ps at SS (P16); top +142.8 ps (T19, finishing report on the extracted wires) | partition +493.9 ps (P17) |
+| AHB clock | 500 MHz | top +362.3 ps at SS (T19, finishing report) | top not run |
+| hold at FF | met; B0 with 10 ps of hold uncertainty | partition +3.2 ps (P16, PASS); top +5.0 ps in `func`, +4.0 ps in `shift` (T19) | partition +0.95 ps with 10 ps of uncertainty (P17, PASS); top not run |
+| max transition | 110 ps signal (B0 85 ps), 60 ps clock | partition met (P16); top: signal met; **one clock pin 60.8 ps at TT, open** (T19) | partition met at 85 ps, worst 83.5 ps at SS (P17, PASS); top not run, 32 nets over 85 ps forecast (T16) |
+| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget (P16); top port skew 55.2 ps, passes (T19) | partition as A0 (P17) |
+| outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um, 6.80:1 (T19); partitions 149.0 x 166.6 um, 57.40% (P16) | frozen |
+| channels | 10 um at most | 2.16 um (T19) | frozen |
+| layers | M2-M6 partition, top to M7, M8-M9 power | partition on M2-M6 (P16); top on M2-M7 (T19) | partition unchanged (P17) |
+| SLVT share | 25% at most | partition 1.18% (P16); top 3.03% (T19) | partition 1.19% (P17) |
+| hold buffers | under 8% of cell area | partition 4.66% (P16); **top 12.42%, open** (T19) | partition 4.66% (P17, swaps only) |
+| static IR drop | 1% partition, 2% top | partition 0.50% (P16); top 1.665% (T19) | partition as A0 (P17) |
+| B0 change caps | 4% added or resized, 2% moved | forecast: partition 28 changes (P16), top 38 (T19) | partition 124 of 79,837 cells (0.16%), 0 moved (P17); top ECO begun, its repairs 18 cells placed and 198 nets to route, stopped in routing (T19) |
 | latency | 9 core cycles at most | FIFO write at core cycle 8 in every mode (`make check-latency`) | RTL unchanged |
 | throughput | 2.77 blocks per core cycle or more | 2.7776 (test=workload) | RTL unchanged |
-| mutants | 26 of 30, 14 of 20 in control | partition 28 and 20 (P16); **top 24 and 19, open** (T16, and the mutants check of this flow's rebuild) | partition 28 and 20 (P17) |
-| coverage | 90% of lines and branches | partition 98.3% / 97.2% (P16); top 98.5% / 97.4% (T16) | partition as A0 (P17) |
-| flat timing | met at SS and FF in both modes | **open** on run T16's files: setup -15.9 ps at SS, which needs the top rebuilt on the derated partition views; with the one port reference and the shift reset exception, hold +2.3 ps at FF in `func` and +23.1 ps at SS and +1.3 ps at FF in `shift` (against -15.7 and -418.5 ps before) | top not run |
-| power | none stated | partition 79.8 mW at TT on the workload (P16); top with its partitions 653.2 mW (T16) | partition 79.8 mW (P17) |
+| mutants | 26 of 30, 14 of 20 in control | partition 28 and 20 (P16); **top 24 and 19, open** (T19) | partition 28 and 20 (P17) |
+| coverage | 90% of lines and branches | partition 98.3% / 97.2% (P16); top 98.5% / 97.4% (T19) | partition as A0 (P17) |
+| flat timing | met at SS and FF in both modes | top met: `func` setup +3.5 / +193.5 ps and hold +19.4 / +3.2 ps at SS / FF, `shift` setup +66.5 / +322.1 ps and hold +22.2 / +6.2 ps (T19) | top not run |
+| power | none stated | partition 79.8 mW at TT on the workload (P16); top with its partitions 653.2 mW (T19) | partition 79.8 mW (P17) |
 
 Closed: the partition in A0 and B0, the scan shift through every chain of both levels (partition on
-P16 and P17, top on T16), the four-state reset check, the latency check and the two mutant proofs.
-Open, each in `signoff/pending` with its figure and cause:
+P16 and P17, top on T19's final database), the four-state reset check, the latency check, the two mutant proofs and the flat
+timing check (T19). Open, each in `signoff/pending` with its figure and cause:
 
 - `dispur_pcs:mutants`: 24 of 30 (bar 26). The command's own proof does not decide the top's
   survivors at its size, so two that the project's proofs show unobservable count against the bar
@@ -61,17 +63,17 @@ Open, each in `signoff/pending` with its figure and cause:
   the design that no port shows, and assertions of them are refused by the design check, which
   keeps a bench from reaching inside the design; one needs credit conservation, and the control
   survivor changes timing that the interface leaves free.
-- `check-flat-timing`: run T16's files; the fixes (derated partition views, one port reference,
-  the shift reset exception) are in the flow but the top has not been rebuilt on them to the end.
-- `check-metrics-top`: hold cells 12.41% of the top's cell area against 8% (T16). Two attempts so
-  far. The BUFx16f trunk on M6 (runs T17 to T19) left 4,903 tree-stage hold cells against T16's
+- `dispur_pcs:clocks`: one clock pin, `g_column[5].u_station.response_valid_in/CLK`, at 60.848 ps
+  at TT against 60 ps (T19's sign-off); to be mended by a scripted ECO on the final database.
+- `check-metrics-top`: hold cells 12.42% of the top's cell area against 8% (T19; 12.41% in T16).
+  Two attempts so far. The BUFx16f trunk on M6 (runs T17 to T19) left 4,903 tree-stage hold cells against T16's
   4,939. A shorter partition tree (trials P18 and T20: clusters of 30 in 40 um with BUFx16f)
   brought the top's registers 38 ps earlier at SS but left 4,884: each of the 2,112 ingress inputs
   still needs two hold cells, since the derates' window shrinks by only a tenth of the latency
   saved (specification, section Hold buffers and the B0 forecast).
 
-The figures come from commit 2b92846's flow (the partition's runs P16 and P17, the top's run T19 to
-its first ECO, trials P18 and T20) and from commit 4dc0019 (the top's run T16).
+The figures come from commit 2b92846's flow (the partition's runs P16 and P17, the top's run T19,
+trials P18 and T20); the shift exception moved to the flat check's constraints after T19's sign-off.
 
 ## Repository
 
