@@ -338,7 +338,12 @@ signoff/dispur_pcs.toml --only exceptions --out build/signoff_exceptions`` on th
     SIGNOFF PARTIAL dispur_pcs (not signed off): 1 passed; not run: ...
 
 The clock slew miss (0.85 ps over, one register of column 5's register station, at TT) is listed in
-``signoff/pending`` as ``dispur_pcs:clocks``; its driver and wire were not read this session.
+``signoff/pending`` as ``dispur_pcs:clocks``. Read from the final database: the register
+``g_column[5].u_station.response_valid_in`` (945.8 um) hangs on column 6's leaf buffer
+``clkbuf_leaf_2_core_clk_column_6`` (BUFx8 at 1006.1 um), at the west end of a leaf net of 17 sinks
+that spans 110 um of the north strip. The ECOs' re-hanging step takes only sinks farther than 60 um
+from their leaf, and only to a leaf of the same tree. A stronger leaf driver, or the register hung on
+a column 5 leaf, in a scripted ECO on the final database is the next step.
 
 Own checks on T19:
 
