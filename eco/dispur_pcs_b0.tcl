@@ -5,6 +5,7 @@ source $flow_dir/top_routing.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/wire_search.tcl
 source $flow_dir/b0_repair.tcl
+source $flow_dir/drc_mend.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 set output $::env(ECO_OUTPUT)
@@ -77,7 +78,7 @@ foreach {name pin} {{bus_request_address\[15\]} SE} {
     }
     lappend extra [[$inst findITerm $pin] getNet]
 }
-set routed [b0_place_and_route $masters_before $signatures_before $extra $report_dir $output]
+set routed [b0_place_and_route $masters_before $signatures_before $extra $report_dir $output 45]
 
 b0_write_changes $report_dir/$output.changes.txt
 puts "b0 eco: [llength $::b0_changes] swaps and resizes ($report_dir/$output.changes.txt), $routed nets routed again"

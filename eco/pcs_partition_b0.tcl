@@ -5,6 +5,7 @@ source $flow_dir/partition_routing.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/wire_search.tcl
 source $flow_dir/b0_repair.tcl
+source $flow_dir/drc_mend.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 set output $::env(ECO_OUTPUT)

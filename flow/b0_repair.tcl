@@ -340,7 +340,7 @@ proc b0_net_signatures {block} {
 # nets whose pins changed or moved, the nets with an M1 or M2 wire within 0.2 um of those cells
 # and the nets named in extra are routed again, from an incremental global route that the
 # caller started before the edits. Threshold swaps keep footprint and pins and route nothing.
-proc b0_place_and_route {masters_before signatures_before extra report_dir output} {
+proc b0_place_and_route {masters_before signatures_before extra report_dir output {end_iter 0}} {
     set block [ord::get_db_block]
     set placed {}
     foreach inst [$block getInsts] {
@@ -400,10 +400,15 @@ proc b0_place_and_route {masters_before signatures_before extra report_dir outpu
     }
     puts "b0 eco: [llength $touched] nets routed again"
 
-    global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-        -congestion_report_file $report_dir/${output}_congestion.rpt
+    set incremental_args {-allow_congestion -congestion_iterations 10}
+    global_route -end_incremental {*}$incremental_args -congestion_report_file $report_dir/${output}_congestion.rpt
     global_connect
-    detailed_route -output_drc $report_dir/${output}_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
+    # As in the A0 ECOs (flow/eco.tcl, flow/drc_mend.tcl): the router stops at end_iter (0 for no
+    # cap), and one mending round moves the cells at what it leaves. The top's B0 ECO on run T19's
+    # database began at 2,340 violations and about 15 minutes an iteration on three threads.
+    set left [route_and_mend $report_dir/${output}_drc.rpt $end_iter 1 $incremental_args \
+        [file dirname $report_dir]/${output}_unmended.odb]
+    puts "b0 eco: $left routing violations left"
     check_antennas -report_file $report_dir/${output}_antennas.rpt
     return [llength $touched]
 }

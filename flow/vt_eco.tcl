@@ -21,8 +21,10 @@ read_repair_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef -corner SS $result_dir/$eco_input.spef
-read_spef -corner FF $result_dir/$eco_input.spef
+# A stage that only swaps cells (flow/clock_slew_eco.tcl) keeps its input's extracted wires.
+set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : $eco_input}]
+read_spef -corner SS $result_dir/$eco_spef.spef
+read_spef -corner FF $result_dir/$eco_spef.spef
 
 # the same cell at another threshold: ASAP7 names end in _ASAP7_75t_SL, _L or _R
 set slower {SL L L R R R}

@@ -40,7 +40,7 @@ endef
 
 # partition: one ECO for all eight placements
 $(B0_PARTITION)/eco.hash: FORCE
-	$(call content_hash,$(B0_A0_PARTITION)/6_final.odb $(B0_A0_PARTITION)/6_final.spef eco/pcs_partition_b0.tcl \
+	$(call content_hash,$(B0_A0_PARTITION)/6_final.odb $(B0_A0_PARTITION)/6_final.spef eco/pcs_partition_b0.tcl flow/drc_mend.tcl \
 	    flow/b0_repair.tcl flow/wire_search.tcl flow/partition_routing.tcl $(B0_PARTITION_SDC) flow/kit.tcl flow/repair.tcl)
 $(B0_PARTITION)/5_4_b0.odb: $(B0_PARTITION)/eco.hash
 	$(call run_stage,$(B0_PARTITION)/logs/5_4_b0.log,env $(B0_PARTITION_ENV) ECO_START=$(B0_A0_PARTITION)/6_final.odb \
@@ -78,7 +78,7 @@ b0-partition: $(B0_PARTITION)/6_final.gds $(B0_VIEWS)/pcs_partition.lef
 # top, on the partition's B0 views and GDS
 $(B0_TOP)/eco.hash: FORCE $(B0_VIEWS)/pcs_partition.lef
 	$(call content_hash,$(B0_A0_TOP)/6_final.odb $(B0_A0_TOP)/6_final.spef $(B0_VIEWS)/pcs_partition_SS.lib \
-	    $(B0_VIEWS)/pcs_partition_FF.lib eco/dispur_pcs_b0.tcl flow/b0_repair.tcl flow/wire_search.tcl flow/top_routing.tcl \
+	    $(B0_VIEWS)/pcs_partition_FF.lib eco/dispur_pcs_b0.tcl flow/b0_repair.tcl flow/drc_mend.tcl flow/wire_search.tcl flow/top_routing.tcl \
 	    $(B0_TOP_SDC) flow/kit.tcl flow/top_settings.tcl flow/repair.tcl)
 $(B0_TOP)/5_6_b0.odb: $(B0_TOP)/eco.hash
 	$(b0_memory_check)

@@ -37,7 +37,7 @@ define run_stage
 	else tail -30 $(1); echo "  failed, see $(1)"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: FORCE kit eco-partition eco-top resize-top vt-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
+.PHONY: FORCE kit eco-partition eco-top resize-top clock-top vt-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
 	early-partition check-floorplan-partition ci-flow synth-top place-top early-top check-floorplan-top
 
 # run-time copy of the kit's Liberty, uncompressed
@@ -340,12 +340,24 @@ $(TOP)/extract_resize.hash: FORCE $(TOP)/5_4_resize.odb
 $(TOP)/5_4_resize.spef: $(TOP)/extract_resize.hash
 	$(call run_stage,$(TOP)/logs/5_4_resize_extract.log,env $(TOP_LATE_ENV) EXTRACT_DB=5_4_resize openroad -no_init -no_splash -exit flow/extract.tcl)
 
-$(TOP)/vt.hash: FORCE $(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef
-	$(call content_hash,$(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
+# Clock pins over the transition limit at TT, where sign-off judges the clock nets: their drivers
+# go to a faster threshold ahead of the threshold ECO, whose hold repair then sees the earlier
+# clock (flow/clock_slew_eco.tcl). No wire moves.
+$(TOP)/clock.hash: FORCE $(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef
+	$(call content_hash,$(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef $(TOP_VIEWS)/pcs_partition_TT.lib \
+	    flow/clock_slew_eco.tcl $(TOP_LATE_COMMON))
+$(TOP)/5_4_clock.odb: $(TOP)/clock.hash
+	$(call run_stage,$(TOP)/logs/5_4_clock.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_resize ECO_OUTPUT=5_4_clock \
+	    ECO_SPEF=5_4_resize openroad -no_init -no_splash -exit flow/clock_slew_eco.tcl)
+	@grep "^clock slew eco" $(TOP)/logs/5_4_clock.log
+clock-top: $(TOP)/5_4_clock.odb
+
+$(TOP)/vt.hash: FORCE $(TOP)/5_4_clock.odb $(TOP)/5_4_resize.spef
+	$(call content_hash,$(TOP)/5_4_clock.odb $(TOP)/5_4_resize.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
 	    $(TOP_VIEWS)/pcs_partition_FF.lib flow/vt_eco.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_5_vt.odb: $(TOP)/vt.hash
-	$(call run_stage,$(TOP)/logs/5_5_vt.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_resize ECO_OUTPUT=5_5_vt \
-	    openroad -no_init -no_splash -exit flow/vt_eco.tcl)
+	$(call run_stage,$(TOP)/logs/5_5_vt.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_clock ECO_OUTPUT=5_5_vt \
+	    ECO_SPEF=5_4_resize openroad -no_init -no_splash -exit flow/vt_eco.tcl)
 	@grep "^vt eco" $(TOP)/logs/5_5_vt.log
 vt-top: $(TOP)/5_5_vt.odb
 
