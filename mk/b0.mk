@@ -87,12 +87,47 @@ $(B0_TOP)/5_6_b0.odb: $(B0_TOP)/eco.hash
 	@grep -E "^b0 eco [^ ]+:|^b0 eco: [0-9]" $(B0_TOP)/logs/5_6_b0.log
 b0-top-eco: $(B0_TOP)/5_6_b0.odb
 
-$(B0_TOP)/final.hash: FORCE $(B0_TOP)/5_6_b0.odb $(B0_PARTITION)/6_final.gds
-	$(call content_hash,$(B0_TOP)/5_6_b0.odb $(B0_PARTITION)/6_final.gds flow/finish.tcl flow/gds.py \
+# The ECO's routing moves the wires of the nets over its new and resized cells, and those wires
+# are judged only once extracted: in run T22's first sign-off, net16959, routed again beside a new
+# cell, took place16958/A from 71.5 to 90.7 ps at SS (the flow's extraction and sign-off's read the
+# same). As in A0's last stages, drivers of pins over the limit on the extracted wires are upsized
+# with only their nets routed again (flow/resize_eco.tcl), and the threshold ECO (flow/vt_eco.tcl)
+# then mends slew and hold by swaps, with no wire moved. Both keep clock cells as they are.
+$(B0_TOP)/extract_eco.hash: FORCE $(B0_TOP)/5_6_b0.odb
+	$(call content_hash,$(B0_TOP)/5_6_b0.odb flow/extract.tcl flow/kit.tcl)
+$(B0_TOP)/5_6_b0.spef: $(B0_TOP)/extract_eco.hash
+	$(call run_stage,$(B0_TOP)/logs/5_6_extract.log,env $(B0_TOP_ENV) EXTRACT_DB=5_6_b0 \
+	    openroad -no_init -no_splash -exit flow/extract.tcl)
+
+$(B0_TOP)/resize.hash: FORCE $(B0_TOP)/5_6_b0.odb $(B0_TOP)/5_6_b0.spef
+	$(call content_hash,$(B0_TOP)/5_6_b0.odb $(B0_TOP)/5_6_b0.spef $(B0_VIEWS)/pcs_partition_SS.lib \
+	    $(B0_VIEWS)/pcs_partition_FF.lib flow/resize_eco.tcl flow/wire_search.tcl flow/top_routing.tcl \
+	    $(B0_TOP_SDC) flow/kit.tcl flow/top_settings.tcl flow/repair.tcl)
+$(B0_TOP)/5_7_b0_resize.odb: $(B0_TOP)/resize.hash
+	$(call run_stage,$(B0_TOP)/logs/5_7_b0_resize.log,env $(B0_TOP_ENV) ECO_INPUT=5_6_b0 ECO_OUTPUT=5_7_b0_resize \
+	    RESIZE_SLEW_LIMIT_PS=83 RESIZE_SLEW_TARGET_PS=75 openroad -no_init -no_splash -exit flow/resize_eco.tcl)
+	@grep "^resize eco" $(B0_TOP)/logs/5_7_b0_resize.log
+
+$(B0_TOP)/extract_resize.hash: FORCE $(B0_TOP)/5_7_b0_resize.odb
+	$(call content_hash,$(B0_TOP)/5_7_b0_resize.odb flow/extract.tcl flow/kit.tcl)
+$(B0_TOP)/5_7_b0_resize.spef: $(B0_TOP)/extract_resize.hash
+	$(call run_stage,$(B0_TOP)/logs/5_7_extract.log,env $(B0_TOP_ENV) EXTRACT_DB=5_7_b0_resize \
+	    openroad -no_init -no_splash -exit flow/extract.tcl)
+
+$(B0_TOP)/vt.hash: FORCE $(B0_TOP)/5_7_b0_resize.odb $(B0_TOP)/5_7_b0_resize.spef
+	$(call content_hash,$(B0_TOP)/5_7_b0_resize.odb $(B0_TOP)/5_7_b0_resize.spef $(B0_VIEWS)/pcs_partition_SS.lib \
+	    $(B0_VIEWS)/pcs_partition_FF.lib flow/vt_eco.tcl $(B0_TOP_SDC) flow/kit.tcl flow/top_settings.tcl flow/repair.tcl)
+$(B0_TOP)/5_8_b0_vt.odb: $(B0_TOP)/vt.hash
+	$(call run_stage,$(B0_TOP)/logs/5_8_b0_vt.log,env $(B0_TOP_ENV) ECO_INPUT=5_7_b0_resize ECO_OUTPUT=5_8_b0_vt \
+	    VT_SLEW_LIMIT_PS=83 VT_HOLD_TARGET_PS=2 openroad -no_init -no_splash -exit flow/vt_eco.tcl)
+	@grep "^vt eco" $(B0_TOP)/logs/5_8_b0_vt.log
+
+$(B0_TOP)/final.hash: FORCE $(B0_TOP)/5_8_b0_vt.odb $(B0_PARTITION)/6_final.gds
+	$(call content_hash,$(B0_TOP)/5_8_b0_vt.odb $(B0_PARTITION)/6_final.gds flow/finish.tcl flow/gds.py \
 	    flow/timing_report.tcl $(B0_TOP_SDC))
 $(B0_TOP)/6_final.odb: $(B0_TOP)/final.hash
 	$(b0_memory_check)
-	$(call run_stage,$(B0_TOP)/logs/6_final.log,env $(B0_TOP_ENV) FINISH_INPUT=5_6_b0 \
+	$(call run_stage,$(B0_TOP)/logs/6_final.log,env $(B0_TOP_ENV) FINISH_INPUT=5_8_b0_vt \
 	    openroad -no_init -no_splash -exit flow/finish.tcl)
 	$(call run_stage,$(B0_TOP)/logs/6_gds.log,klayout -b -r flow/gds.py -rd design=dispur_pcs \
 	    -rd def_file=$(B0_TOP)/6_final.def -rd gds_file=$(B0_TOP)/6_final.gds -rd allow_empty='fakeregfile_.*' \

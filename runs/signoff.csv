@@ -21,11 +21,11 @@ dispur_pcs,cell_area_um2,4238.57
 dispur_pcs,core_area_um2,219452
 dispur_pcs,die_area_um2,220404
 dispur_pcs,excepted_endpoints,470
-dispur_pcs,exceptions,20
+dispur_pcs,exceptions,19
 dispur_pcs,hold_slack_ns,0.003952
 dispur_pcs,max_delays_ns,0.888889
 dispur_pcs,period_ns,0.888889
-dispur_pcs,power_mw,653.189
+dispur_pcs,power_mw,653.19
 dispur_pcs,setup_slack_ns,0.017906
 dispur_pcs,synth_cells,13927
 dispur_pcs,timed_endpoints,31214
