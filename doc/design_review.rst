@@ -126,7 +126,11 @@ Plan review
        threshold-swap stage in run T15, and 130 changes, 0.42% (98 hold endpoints, 32 nets), after
        the resize stage in run T16. The partition's B0 ECO itself (run P14, ``make b0-partition``
        and ``signoff/pcs_partition_b0.toml``, whose goals hold the change counts to the caps) made
-       124 threshold swaps, 0.16%, and moved nothing, and signs off; the top's B0 ECO has not run.
+       124 threshold swaps, 0.16%, and moved nothing, and signs off. The top's forecast on run T21 is
+       39 changes (1 hold endpoint, 38 nets); its B0 ECO (run T22, ``make b0-top`` and
+       ``signoff/dispur_pcs_b0.toml``) added 5 cells, resized 29 and swapped 180 of 31,185 (0.69%),
+       moved 12 (0.04%), and passes every check of its sign-off but the mutant score, which is
+       pending as at A0.
    * - R11
      - serious
      - The floorplan stacks 2.5 + 124 + 5.5 = 132 um on a 130 um die, and 28,000 cells at depth 5 need

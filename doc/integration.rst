@@ -97,13 +97,13 @@ Runs behind the views
 ---------------------
 
 The partition's A0 views come from run P16, which make built from an empty build folder and which
-signs off (its figures repeat runs P12 and P13), and its B0 views from run P17, the B0 ECO of P16's
-database, which also signs off. The
-pin order of the two is the same, row for row, as the B0 hand-off requires. The top's rebuild on the present
-flow (run T19) reached its final database, whose sign-off fails on one clock pin's slew at TT and on a
-shift exception since moved to the flat check's constraints. ``make handoff`` was not run on it this
-session, and the top's B0 ECO was stopped in its routing, so no hand-off of the top exists for
-either revision.
+signs off (its figures repeat runs P12 and P13), and its B0 views from run P19, the B0 ECO of P16's
+database, whose database, GDS and views are byte for byte those of run P17, which signs off. The
+top's A0 views come from run T21, T19's routed top with the clock slew stage, and its B0 views from
+run T22, the B0 ECO of T21's final database with its resize and threshold stages. Both were written
+by ``make handoff`` on those databases (run record ``runs/t21_t22_clock_slew_b0_top.rst``, which
+also gives their sign-off results). The pin order of each level is the same in B0 as in A0, row for
+row, which the hand-off rule checks with ``cmp`` before it writes the B0 folders.
 
 Pin order
 =========
@@ -247,7 +247,8 @@ setup. The minimum delays are 0, so the data may change no earlier than the refe
    * - AHB inputs, ``ahb_hresetn``, AHB outputs
      - 1.0 ns each way
      - ``ahb_hclk`` mean at the top's registers
-     - registers at 126.2 to 221.0 ps at SS after global routing (run T7)
+     - 76 registers at a mean of 117.5 ps at SS (62.4 to 143.0 ps) and 77.4 ps at FF in run T21's
+       hand-off clock latency file
    * - ``ser_data``
      - output 435 ps
      - ``serdes_clk`` port
@@ -266,7 +267,13 @@ from ``serdes_clk`` to ``ser_data`` hold that whole path. In ``shift`` every por
 tester with a 3.0 ns budget from the same references, and the resets from their clock ports with
 100 ps of input delay.
 
-The latencies move with the clock tree of each build. Run T17's tree stage, the first with the
+The hand-off clock latency file of run T21 gives core_clk at the top's 4,662 core-clock registers
+(retiming registers, register stations and the register block's core side) from 635.4 to 691.7 ps
+at SS (mean 658.5 ps), 485.6 to 529.4 ps at TT (mean 503.3 ps) and 398.3 to 436.8 ps at FF (mean
+413.2 ps); B0 (run T22) keeps the tree and reads the same means to 0.1 ps, with the latest register
+0.7 ps later at SS and 1.1 ps later at FF. The retiming registers alone, the ``ing_*`` ports'
+registers, sit later than that mean (the table above). The latencies move with the clock tree of
+each build. Run T17's tree stage, the first with the
 present trunk of BUFx16f cells on M6, brought the partitions' registers 76 ps earlier at SS (run T18
 repeated it from an empty build folder), and the
 top's column chains place its own registers 30 ps after the partitions' registers at SS (the

@@ -1173,6 +1173,16 @@ placement parasitics, so the stage reads the extraction (on the top's clock-tree
 and its reversal moved a leaf's clock arrival by 3 ps under the placement estimate and by none
 with the same estimate read back from a SPEF file).
 
+Ahead of the threshold stage, the top's clock slew stage (``5_4_clock``, ``flow/clock_slew_eco.tcl``)
+times the design at TT, the corner at which sign-off judges the 60 ps clock transition limit, on
+the resize stage's extraction, and moves the driver of each clock pin over 59 ps to a faster
+threshold of the same cell. The threshold stage then reads the same extraction and sees the earlier
+clock in its hold repair. In run T19 one register of column 5's register station, hung at the west
+end of a 110 um leaf net of column 6's tree, read 60.8 ps in the flow and 60.848 ps in sign-off;
+with the leaf's BUFx8 at SLVT it reads 58.4 ps (run T21). The tree builder's clusters are not
+changed by this stage, so a longer leaf net in another build may need a stronger driver, which
+the stage does not try; it reports every clock pin left over 59 ps.
+
 Sizes and margins
 =================
 
@@ -1540,6 +1550,17 @@ the macros keep their masters. In the partition (run P14) swaps alone mended the
 every hold endpoint: 124 cells changed flavour, none was added, resized or moved, and the caps are
 counted against the 79,837 logic cells of the A0 database rather than its 179,290 instances.
 
+At the top (run T22) the B0 database differs from the A0 one in 5 added cells, 29 resized, 180
+threshold swaps and 12 moved cells (0.69% and 0.04% of 31,185 cells, ``make b0-changes-top``). The
+ECO's 18 new and resized cells moved the wires near them, and 198 nets were routed again, with the A0 ECOs' cap
+of 45 router iterations and one mending round (section Repair and the B0 margins); the router
+cleared them at its tenth iteration. A net routed again beside a new cell can come out longer than
+the A0 wire that the ECO's slew repair read: net16959 took ``place16958/A`` from 71.5 to 90.7 ps at
+SS in T22's first sign-off. The B0 top therefore ends with the A0 top's last stages under the B0
+constraints, on its own extraction: the resize stage for pins over 83 ps (four drivers in T22, 71
+nets routed again) and the threshold stage for slew over 83 ps and hold under 2 ps at FF (two
+swaps). The caps are counted against the A0 top's 31,185 logic cells.
+
 Model checking
 ==============
 
@@ -1791,13 +1812,24 @@ partition, T runs the top). The bench figures come from the testbench on the RTL
        +0.95 ps at FF with 10 ps of uncertainty, setup +3.5 ps at SS (run P17, repeating run P14)
    * - top sign-off, A0
      - SIGNOFF PASS
-     - FAIL on one clock pin at 60.8 ps at TT and on a shift exception since moved to the flat
-       check's constraints, OPEN on the mutant score; setup +17.9 ps at SS, hold +5.0 ps at FF,
-       IR drop 1.665% (run T19, on the derated views and the M6 trunk); flat timing met in both
-       modes at SS and FF
+     - OPEN on the mutant score alone (pending, ``tool:``), every other check passes; setup
+       +17.9 ps at SS, hold +4.6 ps at FF, worst clock pin 58.4 ps at TT, IR drop 1.665% (run T21,
+       T19's routed top with the clock slew stage; T19's sign-off failed that pin at 60.8 ps)
+   * - top sign-off, B0
+     - SIGNOFF PASS within the change caps
+     - every check passes but the mutant score (the same survivors as A0; run T22's verdict FAIL
+       before its pending row was added); setup +17.8 ps at SS, hold +2.1 ps at FF with 10 ps of
+       uncertainty, worst signal transition 82.9 ps at SS; 5 added, 29 resized, 180 swapped, 12 moved
+       of 31,185 cells (0.69% and 0.04%)
+   * - flat timing, top with its partitions
+     - met at SS and FF in both modes
+     - A0 (run T21): setup +3.5 ps at SS, hold +3.2 ps at FF in ``func``, +66.5 and +6.2 ps in
+       ``shift``; B0 (run T22, B0 constraints): setup +3.5 ps, hold +1.0 ps in ``func``, +66.5 and
+       +1.2 ps in ``shift``
    * - top hold cells
      - under 8% of the top's cell area
-     - 12.42% (run T19; 12.41% in T16); 4,903 hold cells at the tree stage of runs T18 and T19
-       against 4,939 in T16, and 4,884 on a shorter partition tree (trials P18 and T20)
+     - 12.42% (runs T19 and T21; 12.43% in B0, run T22; 12.41% in T16); 4,903 hold cells at the
+       tree stage of runs T18 and T19 against 4,939 in T16, and 4,884 on a shorter partition tree
+       (trials P18 and T20)
 
 The top's open items are listed with their cause in the sign-off pending list and the README.

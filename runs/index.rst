@@ -450,6 +450,39 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - 4,239
      - 1,223.9 x 180.1
      - p16_t19_rebuild.rst
+   * - T21
+     - dispur_pcs
+     - final from T19's resize stage with the clock slew stage; sign-off OPEN (mutants only)
+     - +17.9
+     - 0.0
+     - +4.0
+     - n/r
+     - 0
+     - 4,239
+     - 1,223.9 x 180.1
+     - t21_t22_clock_slew_b0_top.rst
+   * - P19
+     - pcs_partition
+     - B0 ECO of P16 again, byte for byte P17's database, GDS and views
+     - +3.5
+     - 0.0
+     - +1.0 (10 ps uncertainty)
+     - n/r
+     - 0
+     - 11,897
+     - 149.0 x 166.6
+     - t21_t22_clock_slew_b0_top.rst
+   * - T22
+     - dispur_pcs
+     - B0 ECO of T21 with resize and threshold stages; sign-off FAIL on mutants only (pending row added after)
+     - +17.8
+     - 0.0
+     - +2.1 (10 ps uncertainty)
+     - n/r
+     - 0
+     - 4,240
+     - 1,223.9 x 180.1
+     - t21_t22_clock_slew_b0_top.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and
