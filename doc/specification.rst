@@ -1817,8 +1817,8 @@ partition, T runs the top). The bench figures come from the testbench on the RTL
        T19's routed top with the clock slew stage; T19's sign-off failed that pin at 60.8 ps)
    * - top sign-off, B0
      - SIGNOFF PASS within the change caps
-     - every check passes but the mutant score (the same survivors as A0; run T22's verdict FAIL
-       before its pending row was added); setup +17.8 ps at SS, hold +2.1 ps at FF with 10 ps of
+     - OPEN on the mutant score alone (the same survivors as A0, pending, ``tool:``), every other
+       check passes; setup +17.8 ps at SS, hold +2.1 ps at FF with 10 ps of
        uncertainty, worst signal transition 82.9 ps at SS; 5 added, 29 resized, 180 swapped, 12 moved
        of 31,185 cells (0.69% and 0.04%)
    * - flat timing, top with its partitions

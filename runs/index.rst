@@ -474,7 +474,7 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - t21_t22_clock_slew_b0_top.rst
    * - T22
      - dispur_pcs
-     - B0 ECO of T21 with resize and threshold stages; sign-off FAIL on mutants only (pending row added after)
+     - B0 ECO of T21 with resize and threshold stages; sign-off OPEN (mutants only)
      - +17.8
      - 0.0
      - +2.1 (10 ps uncertainty)

@@ -232,8 +232,14 @@ and the mutants check run alone with it (``signoff run signoff/dispur_pcs_b0.tom
     OPEN  mutants      1 of 2 items passed, 1076 s
     SIGNOFF PARTIAL dispur_pcs_b0 (not signed off): 0 passed; open: mutants; not run: lock, design, ...
 
-A full sign-off of the B0 top with the row was not run, so no run records SIGNOFF OPEN for B0; by
-the two runs together every check but the mutant score passes.
+The full sign-off was then run again with the row, from commit 988eaf4 (``-j 12 --record``, 58
+minutes, DRC 2,658 s)::
+
+    OPEN  mutants      1 of 2 items passed
+    PASS  drc          3 of 3 items passed, 2658 s
+    SIGNOFF OPEN dispur_pcs_b0 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+Its figures equal the first full run's.
 
 Own checks on T21 and T22 (``make check-metrics-top check-flat-timing check-scan-top`` and ``make
 b0-check-metrics-top b0-check-flat-timing b0-check-scan-top``, with the databases kept by ``-o``,
