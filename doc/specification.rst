@@ -1504,8 +1504,9 @@ hold delay that one hold cell does not give:
 
 These 4,224 cells are 431 um2, 10% of the top's cell area on their own; all 5,069 hold cells were
 517 um2, 12.34% (run T10). Over the whole edge, the top's cells and its eight partitions' together,
-the share is 4.98% (517 + 8 x 553.9 um2 of 4,191 + 8 x 11,897 um2, runs T10 and P11). The
-specification keeps the bar for each level, so the top's figure stays open. The top would meet it
+the share is 4.98% (517 + 8 x 553.9 um2 of 4,191 + 8 x 11,897 um2, runs T10 and P11), and 4.99% on
+runs T21 and P16 (526.5 + 8 x 553.9 um2 of 4,238.6 + 8 x 11,896.8 um2). The specification keeps
+the bar for each level, so the top's figure stays open. The top would meet it
 with one hold cell on each ingress input, which needs the window under about 35 ps: a clock latency
 under about 330 ps at FF at the retiming registers, which the partitions' own insertion delay (about
 210 ps at FF) leaves only 120 ps of trunk for, against 230 to 260 ps in run T16. The trunk of

@@ -483,6 +483,17 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - 4,240
      - 1,223.9 x 180.1
      - t21_t22_clock_slew_b0_top.rst
+   * - R1
+     - both
+     - release build from an empty folder on commit 3037f6f; running
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - r1_release_build.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and

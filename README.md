@@ -24,7 +24,10 @@ from an empty build folder) and in B0 (run P17; run P19 rebuilt it byte for byte
 open: mutants, on the pending list's B0 row; `runs/t21_t22_clock_slew_b0_top.rst`). The top's
 hold-cell share (12.42%) misses its bar after two attempts. `make handoff` has written the views of
 both levels and both revisions from these databases. Release 1.0 is not declared, because no single
-`make signoff` from a clean checkout has run: the build takes more than one session. Figures name
+`make signoff` from a clean checkout has finished: that build, run R1 on a fresh clone of commit
+3037f6f, takes more than one session and resumes at its first unfinished stage
+(`runs/r1_release_build.rst`). The top's mutants check, run again on signoff 1.6d, gave the same
+24 of 30 and proved none of the survivors equivalent. Figures name
 the run that made them (`runs/index.rst`; P: partition, T: top) or the testbench run on the same
 RTL. RTL freeze starts from commit 254df35 (specification, section RTL freeze).
 
@@ -69,10 +72,13 @@ and cause:
   against T16's 4,939. A shorter partition tree (trials P18 and T20: clusters of 30 in 40 um with
   BUFx16f) brought the top's registers 38 ps earlier at SS but left 4,884: each of the 2,112 ingress
   inputs still needs two hold cells, since the derates' window shrinks by only a tenth of the
-  latency saved (specification, section Hold buffers and the B0 forecast). A third attempt would
-  have to rebuild both levels and is not defined yet.
-- Release 1.0 and its tag wait for one `make signoff` from a clean checkout, which is longer than a
-  session.
+  latency saved (specification, section Hold buffers and the B0 forecast). No third attempt has
+  been made: one hold cell an input needs about 105 ps more off the retiming registers' latency at
+  FF, a rebuild of both levels with another clock structure, and HB4xp67 already gives the most delay
+  for its area of the kit's hold cells. Over the whole edge (the top's cells and its eight
+  partitions') the share is 4.99% (T21 and P16); the specification holds each level to the bar.
+- Release 1.0 and its tag wait for one `make signoff` from a clean checkout. Run R1 is that build,
+  started on commit 3037f6f; it is longer than a session and has not finished.
 
 The figures come from commit ca46c04's flow (runs T21 and T22, with P16, P17 and P19 for the
 partition; `runs/t21_t22_clock_slew_b0_top.rst`).
