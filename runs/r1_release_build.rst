@@ -18,6 +18,15 @@ R1 at this record: started at 14:01 UTC; the partition through global routing an
 that stage, the top through synthesis, placement and its tree; the partition's detailed routing and the
 top's global routing were running.
 
+After R1 had started, ``mk/signoff.mk`` was changed so that the rest fits a session: the
+partition's B0 ECO now runs beside the top's last A0 stages, once the partition's final views are
+written, and the sign-off steps run in three groups side by side (both revisions of the partition,
+then both of the top, then ``check-sim``, ``check-layout`` and ``b0-checks``), at most fifteen
+threads a group. Estimated from the stage times of runs P16 to T22, the A0 top's ECOs and last
+stages, the B0 top and the three groups take about six hours together, against about nine in the
+order of commit 3037f6f. The change orders stages and changes no stage's inputs, so R1 resumes on it
+with the stages already built kept; the commit that R1 finishes on is the one its record names.
+
 The stages repeat run P16's and run T21's so far: the partition's placement, tree and global route
 end with the same reports as in the build folder of P16 (``Design area 12319 um^2 51%
 utilization``, ``13675 um^2 57%`` after the tree, ``13840 um^2 57%`` after global routing), since
