@@ -14,9 +14,20 @@ stage writes its database and a content hash of its inputs, so ``make signoff`` 
 same folder resumes at the first stage that did not finish. R1 is therefore one build from an empty
 folder in more than one sitting. Release 1.0 is declared only when its last step has run.
 
-R1 at this record: started at 14:01 UTC; the partition through global routing and its views of
-that stage, the top through synthesis, placement and its tree; the partition's detailed routing and the
-top's global routing were running.
+R1 at this record (2026-12-24, 18:02 UTC, started 14:01 UTC): the partition's A0 build is complete
+(synthesis to GDS and its final views at SS, TT and FF), and the top is in its first ECO's mending
+round: the router stopped at its 45th iteration with 1 violation, and ``flow/drc_mend.tcl`` moved 2
+cells and routes 224 nets again. Stage times so far: the partition's detailed routing 5,281 s and its
+ECO 4,099 s on seven threads; the top's global routing 884 s and detailed routing 4,145 s on eight,
+beside the partition's.
+
+R1's files so far equal the earlier build's byte for byte: ``5_2_route.odb`` of both levels equals
+run P16's and run T19's, and the partition's ``5_3_eco.odb``, ``6_final.odb``, ``6_final.gds``,
+LEF and Liberty views equal P16's (md5). P16's ECO ran before the change to one mending round; its
+router left nothing to mend, so the change did not reach it. The top's first ECO followed T19's
+router violation for violation to the 45th iteration (T19's log: 1 violation left after three
+mending rounds); from the mending round on, R1's top can differ from T19's and T21's, so only its own
+sign-off stands for it.
 
 After R1 had started, ``mk/signoff.mk`` was changed so that the rest fits a session: the
 partition's B0 ECO now runs beside the top's last A0 stages, once the partition's final views are
@@ -27,10 +38,9 @@ stages, the B0 top and the three groups take about six hours together, against a
 order of commit 3037f6f. The change orders stages and changes no stage's inputs, so R1 resumes on it
 with the stages already built kept; the commit that R1 finishes on is the one its record names.
 
-The stages repeat run P16's and run T21's so far: the partition's placement, tree and global route
-end with the same reports as in the build folder of P16 (``Design area 12319 um^2 51%
-utilization``, ``13675 um^2 57%`` after the tree, ``13840 um^2 57%`` after global routing), since
-the thread count is pinned.
+The thread count is pinned, so the stages repeat: the partition's placement, tree and global route
+end with the same reports as P16's (``Design area 12319 um^2 51% utilization``, ``13675 um^2 57%``
+after the tree, ``13840 um^2 57%`` after global routing).
 
 The top's mutants on signoff 1.6d
 ---------------------------------
