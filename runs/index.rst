@@ -485,7 +485,7 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - t21_t22_clock_slew_b0_top.rst
    * - R1
      - both
-     - release build from an empty folder on commit 3037f6f; partition A0 to GDS (equal to P16), top in its first ECO when stopped; resumes
+     - release build from an empty folder on commit 3037f6f; partition A0 to GDS (equal to P16), top A0 to GDS (setup +14.0 ps, hold +19.9 ps at SS in the finishing report), stopped in the partition's B0 ECO; resumes
      - n/r
      - n/r
      - n/r

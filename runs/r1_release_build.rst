@@ -14,12 +14,23 @@ stage writes its database and a content hash of its inputs, so ``make signoff`` 
 same folder resumes at the first stage that did not finish. R1 is therefore one build from an empty
 folder in more than one sitting. Release 1.0 is declared only when its last step has run.
 
-R1 at this record (2026-12-24, 18:02 UTC, started 14:01 UTC): the partition's A0 build is complete
+R1 at the first record (2026-12-24, 18:02 UTC, started 14:01 UTC): the partition's A0 build is complete
 (synthesis to GDS and its final views at SS, TT and FF), and the top is in its first ECO's mending
 round: the router stopped at its 45th iteration with 1 violation, and ``flow/drc_mend.tcl`` moved 2
 cells and routes 224 nets again. Stage times so far: the partition's detailed routing 5,281 s and its
 ECO 4,099 s on seven threads; the top's global routing 884 s and detailed routing 4,145 s on eight,
 beside the partition's.
+
+Later in the same sitting (19:42 UTC), R1's A0 top reached its GDS. Its first ECO ended with 1
+router violation after its mending round (``eco: 1 routing violations left``); the second ECO
+(3,107 s) ended with none (``eco: 0 routing violations left``). The resize stage upsized 1 driver
+(16 nets routed again), the clock slew stage swapped 1 driver (worst clock pin 59.5 to 57.0 ps at
+TT), and the threshold stage made 4 swaps, all in shift. The finishing report on the flow's
+extraction: core_clk setup +14.0 ps and hold +19.9 ps at SS (T21: +12.5 and +20.1 ps), 98,069 cells
+with fill (T21: 98,075), core_clk at the top's registers 694.5 / 717.6 / 757.9 ps at SS. R1 then
+began the partition's B0 ECO, in the order of commit 3037f6f's recipe, and the end of the sitting
+stops it there. R1's top is not T21's database (the first ECO's database differs by md5), so
+sign-off is still to judge it.
 
 R1's files so far equal the earlier build's byte for byte: ``5_2_route.odb`` of both levels equals
 run P16's and run T19's, and the partition's ``5_3_eco.odb``, ``6_final.odb``, ``6_final.gds``,
@@ -81,3 +92,6 @@ readings were added to the pending row, both from files already built:
   526.5 + 8 x 553.9 um2 of hold cells in 4,238.6 + 8 x 11,896.8 um2 of cells (``check-metrics-top``
   on T21 and ``check-metrics-partition`` on P16). The specification holds each level to the bar, so
   the top's 12.42% stays open.
+
+.. image:: img/dispur_pcs_r1_route.png
+   :alt: dispur_pcs after R1's last A0 stage
