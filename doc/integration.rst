@@ -195,7 +195,7 @@ Clocks and resets
        reaches every register through the reset tree.
    * - ``serdes_clk``
      - 805.664 MHz, the transmit word clock shared by the 64 SerDes lanes of the edge. Runs while
-       ``serdes_rst_n`` is asserted, for at least four cycles.
+       ``serdes_rst_n`` is asserted, for at least four cycles, before any port is enabled.
    * - ``ahb_hclk``
      - 500 MHz, the AHB fabric's clock.
    * - ``core_rst_n``

@@ -334,12 +334,14 @@ Registers are 32 bits wide and word addressed. Partition ``p`` (0 to 7) has its 
      - ``TOP_STATUS``
      - RO
      -
-     - ``[0]`` 1 while the core domain is in reset as seen in the AHB domain
+     - ``[0]`` 1 while the core domain is in reset as seen in the AHB domain, sampled in the address
+       phase
    * - block + 0x00
      - ``MODE``
      - RW
      - 0x00
-     - ``[2s+1:2s]`` mode of slice ``s``: 0 25G, 1 50G, 2 100G (both slices of the pair), 3 reserved
+     - ``[2s+1:2s]`` mode of slice ``s``: 0 25G, 1 50G, 2 100G (both slices of the pair), 3 reserved.
+       A slice set to 2 whose partner is not 2 is reserved alone, and the partner keeps its own mode.
    * - block + 0x04
      - ``ENABLE``
      - RW
@@ -396,8 +398,9 @@ answered in the AHB domain, also while the core domain is in reset.
 
 An access that needs the core domain has a number of wait states that grows with the partition,
 from 6 for partition 0 to 15 for partition 7 at the nominal clocks, and can be one more when a
-synchronizer resolves late. An access that starts within about two cycles of the completion of
-another such access waits one or two cycles more. The specification's section Register block gives
+synchronizer resolves late. An access whose address phase ends at the edge that completes another
+such access waits one or two cycles more, one whose address phase ends one cycle later waits none or
+one more, and later ones wait exactly that count. The specification's section Register block gives
 the count per partition.
 
 .. list-table:: Responses
@@ -409,7 +412,7 @@ the count per partition.
    * - IDLE or BUSY
      - OKAY, no wait state
    * - ``ahb_hsize`` other than 2 (word)
-     - ERROR, no effect
+     - ERROR with no wait state before it, no effect
    * - address answered in the AHB domain
      - OKAY, no wait state
    * - address that needs the core domain, core domain out of reset
@@ -452,11 +455,10 @@ Where requests meet
    * - a block on a line with no credit outstanding
      - Discarded, ``DISCARD`` set, the outstanding count stays at zero.
    * - a credit pulse and a block on one line in one cycle
-     - The block needs a credit issued in an earlier cycle. The count gains the new credit and loses
-       the used one in the same cycle.
+     - The pulse pays for the block.
    * - one credit due for a 100G port
-     - Issued on the line (``4k`` or ``4k+2``) with fewer credits outstanding, on ``4k`` at a tie. Two or
-       more due give one pulse on each line.
+     - Issued on the line (``4k`` or ``4k+2``) with fewer credits outstanding as counted after the
+       previous edge, on ``4k`` at a tie. Two or more due give one pulse on each line.
    * - a read and a write of one residue word at one edge
      - Never. A word is read no earlier than the edge after its write, and its slot is written again
        only after it has been read, since a VL holds at most eleven complete words.
@@ -493,8 +495,8 @@ Where requests meet
        reset clears it).
    * - two AHB accesses
      - Handled one after the other. The second's address phase waits while ``ahb_hreadyout`` is low.
-       If both need the core domain and the second follows closely, its request waits one or two
-       cycles until the first one's acknowledge is seen low.
+       If both need the core domain and the second follows closely, it waits longer (section
+       AHB-Lite).
    * - an access to an unused offset of a partition block
      - Answered in the AHB domain with 0 and OKAY without a wait state, also during a core reset.
 
@@ -512,7 +514,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - First cycle after
    * - ``core_rst_n``
      - ``ing_credit`` is 0 from the moment of assertion. Ingress blocks are ignored from the third core
-       edge after assertion at the latest. ``ser_data`` lanes send zeros. An access to a mapped
+       edge after assertion at the latest. ``ser_data`` is 0 from the third ``serdes_clk`` edge after
+       the fourth core edge after assertion, and a lane runs on before that. An access to a mapped
        partition register that has not completed by the first ``ahb_hclk`` edge after assertion ends
        with ERROR, as does every such access until after the release. ``ID``, ``TOP_STATUS`` (bit 0
        set) and unmapped addresses answer OKAY. All configuration returns to its reset values. The
@@ -524,7 +527,9 @@ No port accepts a transfer while the logic behind it is in reset.
        port is enabled.
    * - ``serdes_rst_n``
      - ``ser_data`` is 0 from the fourth ``serdes_clk`` edge after assertion (the reset's
-       synchronizer and three register stages); before that it keeps what the registers held. Ingress accepts the blocks for credits already outstanding, and no new
+       synchronizer and three register stages). Before that the lane runs on, and an underflow up to
+       the second of those edges sets ``UNDERFLOW``; one at the third edge can be lost, depending on
+       the phase of ``core_clk``. Ingress accepts the blocks for credits already outstanding, and no new
        credits are issued because no words are read. AHB accesses are answered normally.
      - ``ser_data`` stays 0 until the lane's FIFO holds two entries again. The entries that were in the
        FIFOs are lost, with at most one more entry written as the reset arrived, and the line resumes

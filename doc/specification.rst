@@ -410,9 +410,9 @@ Activation
 ----------
 
 Setting a port's enable bit makes the port active at the first core edge at which the outstanding
-count of each of its lines is at or below that line's initial credits and, in 50G and 100G, the
-port's total outstanding count is at or below ``P * N`` (see Alignment markers). P is the marker
-period as the ingress sees it at that edge (see Configuration timing). The encoder spends every
+counts left by the previous edge are at or below the initial credits on each of its lines and, in
+50G and 100G, their sum is at or below ``P * N`` (see Alignment markers). P is the marker period as
+the ingress sees it at that edge (see Configuration timing). The encoder spends every
 credit that it holds for a port that is not active on blocks, which are discarded, so the counts
 fall until the port activates.
 
@@ -450,8 +450,8 @@ count into earned credits at the next edge and adds them to the owed count at th
 the issuer can issue from it in the following cycle. A word read at edge ``n`` can therefore come
 back as a credit pulse from edge ``n+3`` on. The owed count is signed and may go negative during a
 marker round. Owed credits are issued at most one per line per cycle. A 100G port with one credit to
-issue gives it to the line with fewer outstanding, the lower line on a tie, and with two or more it
-issues on both lines.
+issue gives it to the line with fewer outstanding as counted after the previous edge, the lower line
+on a tie, and with two or more it issues on both lines.
 
 For a port with initial credits C, the following sum is constant while the port is active::
 
@@ -739,8 +739,8 @@ of its clock. At the nominal clocks this gives:
      - 14
      - 15
 
-Reads and writes take the same time. An access that starts within about two cycles of the previous
-one's completion waits one or two cycles more, until the slave sees the previous acknowledge low.
+Reads and writes take the same time. An access that closely follows another waits longer, until the
+slave sees the previous acknowledge low (interface specification, section AHB-Lite).
 
 Resets
 ------

@@ -39,6 +39,7 @@ RTL. RTL freeze starts from commit 254df35 (specification, section RTL freeze).
 | hold at FF | met; B0 with 10 ps of hold uncertainty | partition +3.2 ps (P16, PASS); top +4.6 ps in `func`, +4.0 ps in `shift` (T21) | partition +0.95 ps with 10 ps of uncertainty (P17, PASS); top +2.1 ps in both modes with 10 ps (T22) |
 | max transition | 110 ps signal (B0 85 ps), 60 ps clock | partition met (P16); top met, worst clock pin 58.4 ps at TT (T21) | partition met at 85 ps, worst 83.5 ps at SS (P17); top met, worst signal pin 82.9 ps at SS, clock 58.8 ps at TT (T22) |
 | I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget (P16); top port skew 55.2 ps, passes (T21) | partition as A0 (P17); top port skew 55.1 ps, passes (T22) |
+| size | about 28,000 cells per partition, 14,000 of top logic, 238,000 per edge | partition 63,535 cells after synthesis (P11), 79,837 after routing (P16); top 13,935 after synthesis (T10), 31,185 after routing (T21); whole edge 522,215 after synthesis, 669,881 after routing | partition 79,837 (P17, swaps only); top 31,190 (T22); whole edge 669,886 |
 | outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um, 6.80:1 (T21); partitions 149.0 x 166.6 um, 57.40% (P16) | frozen, unchanged (T22's frozen check) |
 | channels | 10 um at most | 2.16 um (T21) | frozen |
 | layers | M2-M6 partition, top to M7, M8-M9 power | partition on M2-M6 (P16); top on M2-M7 (T21) | unchanged (P17, T22) |
