@@ -1,4 +1,4 @@
-include = ["signoff/dispur_pcs.limits.toml", "signoff/dispur_pcs.power.toml"]
+include = ["signoff/dispur_pcs_b0.limits.toml", "signoff/dispur_pcs.power.toml"]
 design = "designs/dispur_pcs.json"
 patience = 4                     # about 630,000 cells flat with the eight partitions
 

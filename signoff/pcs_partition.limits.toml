@@ -7,7 +7,7 @@ cells = 56000                    # twice the planned 28,000
 ir_drop_pct = 1.0                # of the 3% per rail, the partition's own share
 
 [timing]
-max_slew_ns = 0.110              # signal nets at A0; clock nets 60 ps in the SDC
+max_slew_ns = 0.110              # signal nets at A0; clock nets 60 ps
 max_delay_ns = 0.8889            # no crossing bound beyond one core period
 
 [[timing.clock]]

@@ -1,4 +1,4 @@
-include = "signoff/pcs_partition.limits.toml"
+include = "signoff/pcs_partition_b0.limits.toml"
 design = "designs/pcs_partition.json"
 patience = 3                     # about 80,000 cells after routing
 
