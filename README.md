@@ -112,7 +112,7 @@ SIGNOFF PASS at every level signs the design off. `make model` also needs Rumur 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: FIFO unit bench, the reader of the detailed router's violation report, sign-off function checks of both levels (lock, design, bench, and coverage and mutants at the partition), the partition flow through global placement with the early sign-off check and the floorplan check, the early check of the top, and the latency check with its self-test |
+| `make ci` | the test command: FIFO unit bench, the reader of the detailed router's violation report, sign-off function checks of both levels (lock, design, bench, coverage and mutants; the top's, about 19 minutes on four threads beside the rest, runs in the background), the partition flow through global placement with the early sign-off check and the floorplan check, the early check of the top, and the latency check with its self-test |
 | `make place-partition`, `make place-top` | synthesis, floorplan, power grid and placement of each level, with a database per stage |
 | `make cts-partition`, `global-route-partition`, `route-partition`, `eco-partition`, `final-partition` | clock tree and repair, global routing with a tie cell per constant pin, input port buffers, a buffer on each output port that logic or a distant cell drives, and repair, detailed routing, the routed-database ECO (on the extracted wires: any port buffer or tie still missing, slew repair, setup repair at SS with a 25 ps margin, hold repair at FF), then filler, netlist, extraction and GDS (`build/pcs_partition/6_final.gds`); the grid stage (`floorplan-partition`) builds the four extra M5 straps of each supply over each macro |
 | `make final-views-partition` | LEF abstract and Liberty at SS, TT and FF of the routed partition, one corner a session |
