@@ -26,7 +26,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-unit: test-unit test-drc-report
+ci-unit: test-unit test-drc-report test-ahb-crossing test-ahb-crossing-selftest
 
 ci-function-partition:
 	signoff run signoff/pcs_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/pcs_partition.function

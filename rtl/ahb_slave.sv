@@ -77,29 +77,42 @@ module ahb_slave (
   // transfer state
   logic raise;
   logic complete;
+  logic orphan;
 
-  assign raise = (state == CORE) & ~core_in_reset & ~request & ~acknowledge_seen;
-  assign complete = (state == CORE) & ~core_in_reset & request & acknowledge_seen;
+  assign raise = ahb_hresetn & (state == CORE) & ~core_in_reset & ~request & ~acknowledge_seen;
+  assign complete = ahb_hresetn & (state == CORE) & ~core_in_reset & request & ~orphan & acknowledge_seen;
+
+  // The request keeps its four-phase handshake through an AHB reset: a request that the reset
+  // abandons stays up as an orphan until the core side acknowledges it, and that response is
+  // dropped. The next access raises its own request only after acknowledge has fallen again,
+  // so an acknowledge can never answer a request other than the one it belongs to. A core
+  // reset clears the core side, which then has nothing to drain.
+  always_ff @(posedge ahb_hclk) begin
+    if (core_in_reset || (request && acknowledge_seen)) begin
+      request <= 1'b0;
+      orphan <= 1'b0;
+    end else if (raise) begin
+      request <= 1'b1;
+      orphan <= 1'b0;
+    end else if (!ahb_hresetn) begin
+      orphan <= request;
+    end
+  end
 
   always_ff @(posedge ahb_hclk) begin
     if (!ahb_hresetn) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
-      request <= 1'b0;
     end else begin
       case (state)
         CORE: begin
           if (core_in_reset) begin
             state <= ERROR_FIRST;
             ahb_hresp <= 1'b1;
-            request <= 1'b0;
           end else if (complete) begin
             state <= IDLE;
             ahb_hreadyout <= 1'b1;
-            request <= 1'b0;
-          end else if (raise) begin
-            request <= 1'b1;
           end
         end
         ERROR_FIRST: begin

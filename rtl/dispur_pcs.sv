@@ -64,30 +64,14 @@ module dispur_pcs (
     column_reset <= {{4{half_reset[1]}}, {4{half_reset[0]}}};
   end
 
-  // resets seen across the register handshake
+  // core reset seen across the register handshake
   logic core_reset_ahb_n;
-  logic ahb_reset_core_n;
 
   reset_sync u_core_reset_ahb_sync (
     .clk       (ahb_hclk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_reset_ahb_n)
-  );
-
-  // The core side synchronizes a register that follows ahb_hresetn, not the port itself, because
-  // the port's AHB input budget would leave too little of the core period bounding the crossing.
-  logic ahb_reset_registered_n;
-
-  always_ff @(posedge ahb_hclk) begin
-    ahb_reset_registered_n <= ahb_hresetn;
-  end
-
-  reset_sync u_ahb_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (ahb_reset_registered_n),
-    .test_mode (test_mode),
-    .rst_n_out (ahb_reset_core_n)
   );
 
   // register access
@@ -133,7 +117,6 @@ module dispur_pcs (
     .clk                 (core_clk),
     .reset               (master_reset),
     .scan_en             (scan_en),
-    .ahb_reset_n         (ahb_reset_core_n),
     .request             (request),
     .request_write       (request_write),
     .request_address     (request_address),

@@ -2,7 +2,6 @@ module reg_bus_master (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
-  input  logic        ahb_reset_n,
 
   input  logic        request,
   input  logic        request_write,
@@ -19,9 +18,8 @@ module reg_bus_master (
   input  logic [31:0] bus_response_data
 );
 
-  // handshake inputs
+  // handshake input
   logic request_seen;
-  logic ahb_reset;
 
   sync_cell u_request_sync (
     .clk      (clk),
@@ -29,27 +27,17 @@ module reg_bus_master (
     .data_out (request_seen)
   );
 
-  // ahb_reset_n comes from a reset synchronizer and asserts asynchronously
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ahb_reset <= 1'b1;
-    end else begin
-      ahb_reset <= ~ahb_reset_n;
-    end
-  end
-
   // The AHB side holds request high with the payload stable until acknowledge is seen, then
-  // drops it, and raises the next request only once acknowledge has fallen. A request that is
-  // dropped while its bus access is in flight, by an error or an AHB reset, is withdrawn: the
-  // access still drains from the bus, but acknowledge stays low, so its response can never
-  // complete a later access.
+  // drops it, and raises the next request only once acknowledge has fallen, an AHB reset
+  // included. A request that is dropped while its bus access is in flight, which only a core
+  // reset does, is withdrawn: the access still drains from the bus, but acknowledge stays low.
   logic withdraw;
   logic busy;
   logic withdrawn;
   logic issue;
   logic finish;
 
-  assign withdraw = ~request_seen | ahb_reset;
+  assign withdraw = ~request_seen;
   assign issue = ~busy & ~acknowledge & ~withdraw;
   assign finish = busy & bus_response_valid;
 

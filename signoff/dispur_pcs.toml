@@ -56,7 +56,7 @@ reason = "word accesses only (haddr[1:0] ignored), bursts and protection ignored
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "serdes_rst_n", "ahb_reset_registered_n"]
+from = ["core_rst_n", "serdes_rst_n"]
 modes = ["shift"]
 reason = "test_mode hands each reset to the tester through the synchronizer bypass"
 
@@ -69,9 +69,9 @@ reason = "each pcs_partition releases both resets through its own reset_sync on 
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "ahb_reset_registered_n"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through reset_sync; ahb_hresetn enters the core domain as an ahb_hclk register of it, through reset_sync"
+reason = "asserted asynchronously and released through reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
