@@ -80,7 +80,9 @@
       "+test=core_reset",
       "+test=serdes_reset",
       "+test=ahb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=drain_short",
+      "+test=drain_long"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

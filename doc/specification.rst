@@ -349,8 +349,16 @@ toggle's crossing is one register longer than that of the reset request. This ch
 arrives while the write side already holds, and it is dropped. A reset of either domain alone therefore never
 sets the bit.
 
-When a port is disabled, its lanes send the entries already in their FIFOs, then underflow once
-(setting ``sts_underflow``) and send zeros.
+When a lane's port becomes inactive, the lane drains. The write side stops taking entries and,
+once none has been taken for two core edges, changes a drain toggle that crosses to the read side
+through a ``sync_cell``, so that the write pointer always crosses ahead of it. The read side, seeing
+the toggle changed, starts even below ``START_LEVEL`` if the FIFO holds an entry, sends every entry,
+underflows once if it ran (setting ``sts_underflow``) and then copies the toggle into its answer,
+once it is stopped with the FIFO empty. The answer crosses back, and the write side takes the next
+activation's entries only after it has seen it. A stopped lane with an empty FIFO answers at once
+and does not underflow again. The next activation's first word on the lane is therefore the first
+word of its own first group, whatever the length of the disable, and an entry left below the start
+level can never lead another activation's stream.
 
 Each side's reset becomes a request that the side keeps raised until the other side has
 acknowledged it, in four phases, so that a reset of any length reaches both sides:
@@ -676,15 +684,14 @@ acknowledge, both levels, each through a ``sync_cell``.
   the bus. It copies the payload, sends the access east, and raises the acknowledge when the
   response returns, together with the read data, which it holds. It drops the acknowledge when it
   sees the request low.
-* A request that drops while its access is on the bus, because of an ERROR or an AHB reset, is
-  withdrawn. The access still drains from the bus, but the master does not raise the acknowledge for
-  it, so its response can never complete a later access. The master withdraws in the same way while
-  it sees the AHB reset. A new request is taken only after the old access has drained, and it is then
-  performed once with its own response.
-
-The AHB reset reaches the master from a register that follows ``ahb_hresetn`` in the AHB domain,
-through a reset synchronizer in the core domain. The register is synchronized rather than the port,
-because the port's AHB input budget would leave too little of the core period to bound the crossing.
+* A request that drops while its access is on the bus, which only the ERROR of a core reset does,
+  is withdrawn. The access still drains from the bus, but the master does not raise the acknowledge
+  for it. A new request is taken only after the old access has drained.
+* An AHB reset never drops a raised request. The request stays high, as an orphan, until the slave
+  sees the acknowledge, and the slave then drops it and discards the response. Every request
+  therefore completes all four phases, and the next one rises only after the slave has seen the
+  acknowledge low, so an acknowledge answers exactly the request that it belongs to, whatever the
+  delays of the two crossings. The core domain does not see the AHB reset.
 
 Register bus
 ------------
@@ -757,10 +764,10 @@ The handshake survives a reset of either side as follows.
   release. This is
   before a request raised after the flag clears can reach the master. The master withdraws in its
   first cycle after the reset.
-* The AHB reset drops the request and returns the slave to idle with ``ahb_hreadyout`` high. The
-  master withdraws the access in flight. The first access after the reset is accepted in its address
-  phase and waits in its data phase until the master has drained the old access and the slave sees
-  the acknowledge low.
+* The AHB reset returns the slave to idle with ``ahb_hreadyout`` high and leaves a raised request up
+  as an orphan. The first access after the reset is accepted in its address phase and waits in its
+  data phase until the orphan's acknowledge has risen and fallen, and it is then performed once with
+  its own response.
 
 Clocks and resets
 =================
@@ -804,10 +811,9 @@ pipelined tree of reset registers (at most three stages, one register per unit) 
 synchronous ``reset`` input of each unit, because one net cannot reach 9,000 flip-flops in a core
 cycle. In the top the tree has one register per half of the die, so that no hop crosses more than
 half of it. ``ahb_hresetn`` is used as the AHB fabric delivers it, synchronous to ``ahb_hclk`` and
-timed as an AHB input, and the AHB slave resets synchronously on it without a synchronizer. A
-register that follows it in the AHB domain is synchronized into the core domain for the register
-bus master (see Register block). No register other than the reset synchronizer stages has an
-asynchronous reset.
+timed as an AHB input, and the AHB slave resets synchronously on it without a synchronizer. It does
+not reach the core domain (see Register block). No register other than the reset synchronizer
+stages has an asynchronous reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -828,7 +834,7 @@ asynchronous reset.
        entries in the FIFOs are lost, and each lane restarts from the start threshold. Ingress keeps
        accepting blocks for credits already outstanding, which the residue has room for.
    * - ``ahb_hresetn``
-     - the AHB slave and the AHB side of the handshake
+     - the AHB slave, except a raised request, which completes its handshake
      - An access in flight is abandoned (a write may or may not take effect) and its response is
        not used. Configuration and traffic continue.
 

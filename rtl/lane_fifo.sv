@@ -6,6 +6,7 @@ module lane_fifo #(
   input  logic        serdes_clk,
   input  logic        serdes_reset,
   input  logic        scan_en,
+  input  logic        lane_active,
   input  logic        write_valid,
   input  logic [63:0] write_data,
   output logic        write_ready,
@@ -117,6 +118,61 @@ module lane_fifo #(
     .data_out (write_gray_seen)
   );
 
+  // Drain of a lane whose port goes inactive. The read side sends every entry written before
+  // the lane went inactive, those below the start level too, underflows once if it ran and
+  // then idles; only then does the write side take the next activation's entries. The request
+  // is a toggle that changes three core edges after the lane went inactive, when no write has
+  // been taken for two edges, so that the write pointer crosses ahead of it. The read side
+  // answers by copying the toggle once it is idle with its FIFO empty.
+  logic             lane_active_last;
+  logic             drain_wanted;
+  logic [1:0]       drain_delay;
+  logic             drain_send;
+  logic             drain_toggle;
+  logic             drain_done;
+  logic             drain_toggle_seen;
+  logic             drain_done_seen;
+  logic             drain_open;
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_drain_done_sync (
+    .clk      (core_clk),
+    .data_in  (drain_done),
+    .data_out (drain_done_seen)
+  );
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_drain_request_sync (
+    .clk      (serdes_clk),
+    .data_in  (drain_toggle),
+    .data_out (drain_toggle_seen)
+  );
+
+  assign drain_open = drain_wanted | (drain_toggle ^ drain_done_seen);
+  assign drain_send = drain_wanted & drain_delay[1] & (drain_toggle == drain_done_seen);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      lane_active_last <= 1'b0;
+      drain_wanted <= 1'b0;
+      drain_delay <= '0;
+      drain_toggle <= 1'b0;
+    end else begin
+      lane_active_last <= lane_active;
+      drain_delay <= (drain_wanted & ~drain_send) ? {drain_delay[0], 1'b1} : 2'b00;
+      if (lane_active_last && !lane_active) begin
+        drain_wanted <= 1'b1;
+      end else if (drain_send) begin
+        drain_wanted <= 1'b0;
+      end
+      if (drain_send) begin
+        drain_toggle <= ~drain_toggle;
+      end
+    end
+  end
+
   // write side
   logic             write_hold;
   logic             write_clear;
@@ -146,7 +202,7 @@ module lane_fifo #(
     end else begin
       write_request <= write_request & ~(read_acknowledge_seen & (write_gray == '0));
       write_acknowledge <= read_request_seen;
-      write_ready <= ~write_hold & (level(write_position_next, read_position_seen) < FULL);
+      write_ready <= ~write_hold & ~drain_open & (level(write_position_next, read_position_seen) < FULL);
     end
   end
 
@@ -213,12 +269,14 @@ module lane_fifo #(
   logic [WIDTH-1:0] write_position_seen;
   logic [WIDTH-1:0] read_level;
   logic [63:0]      read_entry;
+  logic             drain_pending;
 
   assign read_hold = serdes_reset | read_request | read_acknowledge | write_request_seen | write_acknowledge_seen;
   assign read_clear = write_request_seen | write_acknowledge_seen;
   assign write_position_seen = gray_decode(write_gray_seen);
   assign read_level = level(write_position_seen, read_position);
-  assign read_start = ~read_running & (read_level >= START);
+  assign drain_pending = drain_toggle_seen ^ drain_done;
+  assign read_start = ~read_running & ((read_level >= START) | (drain_pending & (read_level != '0)));
   assign read_underflow = read_running & ~read_upper & (read_level == '0);
   assign read_lower = read_start | (read_running & ~read_upper & (read_level != '0));
   assign read_entry = storage[entry(read_position)];
@@ -228,10 +286,14 @@ module lane_fifo #(
       read_request <= 1'b1;
       read_acknowledge <= 1'b0;
       underflow_toggle <= 1'b0;
+      drain_done <= 1'b0;
     end else begin
       read_request <= read_request & ~(write_acknowledge_seen & (read_gray == '0));
       read_acknowledge <= write_request_seen;
       underflow_toggle <= underflow_toggle ^ (read_underflow & ~read_hold);
+      if (drain_pending && !read_hold && !read_running && (read_level == '0)) begin
+        drain_done <= drain_toggle_seen;
+      end
     end
   end
 

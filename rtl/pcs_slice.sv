@@ -182,6 +182,7 @@ module pcs_slice #(
       .serdes_clk       (serdes_clk),
       .serdes_reset     (read_reset[m]),
       .scan_en          (scan_en),
+      .lane_active      (lane_enable[m]),
       .write_valid      (fifo_write_valid),
       .write_data       (fifo_write_data),
       .write_ready      (fifo_write_ready),

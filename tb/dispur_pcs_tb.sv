@@ -722,7 +722,7 @@ module dispur_pcs_tb;
         value &= ~port_enable_mask(ports[i]);
         foreach (ports[i].lane_models[k]) begin
           ports[i].lane_models[k].allow_underflow = 1;
-          ports[i].lane_models[k].abandon();
+          ports[i].lane_models[k].drain_fifo();
         end
         foreach (ports[i].lines[j]) begin
           credit_grace[8*p+ports[i].lines[j]] = core_cycle + 1000000;
@@ -1896,6 +1896,189 @@ module dispur_pcs_tb;
       end
     endtask
 
+    // blocks into an open port, one per credit
+    task automatic send_blocks(port_model port, int count, int limit = 200);
+      longint start;
+      port.budget = count;
+      start = core_cycle;
+      while (port.budget != 0) begin
+        if (core_cycle - start > limit) begin
+          fail($sformatf("bench: %s sent %0d of %0d blocks", port.name(), count - port.budget, count));
+          return;
+        end
+        wait_core(1);
+      end
+    endtask
+
+    // every expected word sent and the lane run dry
+    task automatic wait_lanes_dry(lane_model lane_list[$], int limit = 600);
+      longint start;
+      bit busy;
+      start = core_cycle;
+      forever begin
+        busy = 0;
+        foreach (lane_list[i]) if (lane_list[i].expected.size() != 0 || lane_list[i].state != CHECK_ALIGN) busy = 1;
+        if (!busy) break;
+        if (core_cycle - start > limit) begin
+          foreach (lane_list[i]) fail($sformatf("lane %0d did not run dry (state %0d, %0d words expected, %0d of the old stream left)", lane_list[i].index,
+                                                lane_list[i].state, lane_list[i].expected.size(), lane_list[i].abandoned.size()));
+          return;
+        end
+        wait_core(4);
+      end
+    endtask
+
+    // The enable bits are cleared and set again by two back-to-back writes, the shortest gap
+    // that the register path gives. Blocks sent meanwhile must be spent before the second write
+    // lands, because the model opens the port only afterwards.
+    task automatic toggle_enable(int p, port_model ports[$]);
+      bit [7:0] value;
+      bit [7:0] cleared;
+      value = shadow_enable[p];
+      cleared = value;
+      foreach (ports[i]) begin
+        cleared &= ~port_enable_mask(ports[i]);
+        value[enable_bit(ports[i])] = 1;
+        foreach (ports[i].lane_models[k]) begin
+          ports[i].lane_models[k].allow_underflow = 1;
+          ports[i].lane_models[k].drain_fifo();
+        end
+        foreach (ports[i].lines[j]) begin
+          credit_grace[8*p+ports[i].lines[j]] = core_cycle + 1000000;
+          hold[8*p+ports[i].lines[j]] = 0;
+        end
+      end
+      shadow_enable[p] = value;
+      config_busy[p]++;
+      ahb_list.delete();
+      ahb_list.push_back(ahb_item(1, part_reg(p, REG_ENABLE), {24'b0, cleared}));
+      ahb_list.push_back(ahb_item(1, part_reg(p, REG_ENABLE), {24'b0, value}));
+      ahb_run();
+      config_busy[p]--;
+      foreach (ahb_list[i]) if (!ahb_list[i].done || ahb_list[i].error) fail($sformatf("write %0d of ENABLE in the toggle failed", i));
+      foreach (ports[i]) begin
+        foreach (ports[i].lane_models[k]) ports[i].lane_models[k].detach();
+        foreach (ports[i].lines[j]) credit_grace[8*p+ports[i].lines[j]] = core_cycle + 8;
+        ports[i].state = STATE_ENABLING;
+        ports[i].activation_step = -1;
+        ports[i].budget = 0;
+        ports[i].enable_period = shadow_period[p];
+      end
+    endtask
+
+    // a disable of a few cycles, or of hold_cycles, then the same ports enabled without data
+    // After a long disable every lane has drained, and a lane that sent words set its UNDERFLOW
+    // bit, which the caller has cleared.
+    task automatic disable_for(int p, port_model ports[$], int hold_cycles);
+      bit [7:0] ran_dry;
+      longint underflows_before[$];
+      if (hold_cycles == 0) toggle_enable(p, ports);
+      else begin
+        foreach (ports[i]) foreach (ports[i].lane_models[k]) underflows_before.push_back(ports[i].lane_models[k].underflows);
+        disable_running(p, ports);
+        wait_core(hold_cycles);
+        ran_dry = 0;
+        foreach (ports[i]) begin
+          foreach (ports[i].lane_models[k]) begin
+            lane_model lane;
+            lane = ports[i].lane_models[k];
+            expect_true(lane.state != CHECK_DRAIN || !lane.drain_running, $sformatf("lane %0d still drains %0d cycles after the disable", lane.index, hold_cycles));
+            if (lane.underflows != underflows_before.pop_front()) ran_dry[ports[i].lanes[k]] = 1;
+          end
+        end
+        reg_expect(part_reg(p, REG_UNDERFLOW), {24'b0, ran_dry}, "UNDERFLOW after the disabled lanes drained");
+        enable_ports(p, ports, 0, 0);
+      end
+      wait_open(ports);
+    endtask
+
+    // entries a lane sent in the activation that the last disable ended, drain included
+    function automatic longint entries_sent(lane_model lane, longint base);
+      return (lane.drain_index - base + lane.drained) / 2;
+    endfunction
+
+    // Disables of lanes with an entry below the start level: a 25G lane after an underflow, and
+    // 100G lanes whose group is cut after its first entry. hold_cycles 0 sets the enable bit
+    // again by the next register write.
+    task automatic run_drain(int hold_cycles);
+      port_model port;
+      port_model group[$];
+      lane_model lane;
+      lane_model lane_list[$];
+      longint base[4];
+      longint entries;
+      int cut_lanes;
+      int attempt;
+
+      // 25G port 0 of slice 0, with every initial credit at the encoder
+      note($sformatf("25G lane with one entry below the start level, disabled %s", hold_cycles == 0 ? "by two back-to-back writes" : $sformatf("for %0d cycles", hold_cycles)));
+      set_mode(0, 8'h00, 4'h1);
+      port = find_port(0, 0, 0);
+      group = '{port};
+      enable_ports(0, group, 0, 0);
+      wait_open(group);
+      wait_initial_credits(group);
+      lane = port.lane_models[0];
+      lane.allow_underflow = 1;
+      reg_write(part_reg(0, REG_UNDERFLOW), 32'hFF);
+
+      // three entries from the start level, then an underflow
+      send_blocks(port, 3);
+      lane_list = '{lane};
+      wait_lanes_dry(lane_list);
+      expect_true(lane.matched == 6 && lane.underflows == 1, $sformatf("lane 0 sent %0d words and %0d underflows for three blocks, expected 6 and 1", lane.matched, lane.underflows));
+      reg_expect(part_reg(0, REG_UNDERFLOW), 32'h01, "UNDERFLOW after three entries");
+      reg_write(part_reg(0, REG_UNDERFLOW), 32'h01);
+
+      // one entry waits below the start level
+      send_blocks(port, 1);
+      wait_core(60);
+      expect_true(lane.expected.size() == 2 && lane.matched == 6, $sformatf("lane 0 sent %0d words with one entry below the start level", lane.matched - 6));
+      reg_expect(part_reg(0, REG_UNDERFLOW), 32'h00, "UNDERFLOW with one entry below the start level");
+
+      // the entry leaves after the disable, followed by one underflow
+      disable_for(0, group, hold_cycles);
+      if (hold_cycles != 0) begin
+        expect_true(lane.drained == 2, $sformatf("lane 0 sent %0d words of the old stream while disabled, expected 2", lane.drained));
+        expect_true(lane.underflows == 2, $sformatf("lane 0 underflowed %0d times by the end of the disable, expected 2", lane.underflows));
+      end
+      send_blocks(port, 4);
+      wait_lanes_dry(lane_list);
+      expect_true(lane.drained == 2, $sformatf("lane 0 sent %0d words of the old stream after the disable, expected 2", lane.drained));
+      expect_true(lane.matched == 14 && lane.underflows == 3, $sformatf("lane 0 sent %0d words and %0d underflows in all, expected 14 and 3", lane.matched, lane.underflows));
+      reg_expect(part_reg(0, REG_UNDERFLOW), 32'h01, "UNDERFLOW after the drain and the new stream");
+
+      // 100G port of partition 1, one group per lane, with the disable a cycle later in each
+      // attempt until it lands as the first entry of a lane's group is written
+      note("100G lanes disabled as a group is written");
+      set_mode(1, 8'h0A, 4'h3);
+      port = find_port(1, 0);
+      group = '{port};
+      enable_ports(1, group, 0, 0);
+      wait_open(group);
+      cut_lanes = 0;
+      for (attempt = 0; attempt < 16 && cut_lanes == 0; attempt++) begin
+        lane_list = port.lane_models;
+        foreach (lane_list[k]) begin
+          lane_list[k].allow_underflow = 1;
+          base[k] = lane_list[k].stream_base;
+        end
+        reg_write(part_reg(1, REG_UNDERFLOW), 32'hFF);
+        port.budget = 20;
+        wait_core(attempt);
+        disable_for(1, group, hold_cycles);
+        send_blocks(port, 20);
+        wait_lanes_dry(lane_list);
+        foreach (lane_list[k]) begin
+          entries = entries_sent(lane_list[k], base[k]);
+          if (entries % 5 == 1) cut_lanes++;
+          if (entries % 5 != 0) $display("attempt %0d: lane %0d sent %0d entries of the old stream, the last group cut after %0d", attempt,
+                                         lane_list[k].index, entries, entries % 5);
+        end
+      end
+      expect_true(cut_lanes > 0, $sformatf("no disable cut a group after its first entry in %0d attempts", attempt));
+    endtask
+
     // register reset values and access types
     task automatic run_registers();
       longint pulses;
@@ -2325,6 +2508,8 @@ module dispur_pcs_tb;
       "ahb_reset": steps.run_ahb_reset();
       "registers": steps.run_registers();
       "bursts": steps.run_bursts();
+      "drain_short": steps.run_drain(0);
+      "drain_long": steps.run_drain(300);
       default: steps.fail($sformatf("unknown test %s", test_name));
     endcase
     for (int l = 0; l < 64; l++) begin

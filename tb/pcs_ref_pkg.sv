@@ -147,6 +147,7 @@ package pcs_ref_pkg;
   localparam int CHECK_RUN = 1;
   localparam int CHECK_RESYNC = 2;
   localparam int CHECK_FLUSH = 3;
+  localparam int CHECK_DRAIN = 4;
 
   // one physical lane: packer groups of the lane's VLs, bit interleaved, and the checker of
   // the words seen at ser_data
@@ -173,6 +174,9 @@ package pcs_ref_pkg;
     bit keep_times;
     bit discarding;
     bit resync_zero;
+    bit drain_running;
+    longint drain_index;
+    longint drained;
     string last_error;
 
     function new(int index);
@@ -190,16 +194,19 @@ package pcs_ref_pkg;
       keep_groups = 0;
       keep_times = 0;
       discarding = 0;
+      drain_running = 0;
+      drain_index = 0;
+      drained = 0;
     endfunction
 
     // a new stream starts where the previous one ended
     function void attach(int width, vl_stream sources[5]);
       if (discarding) begin
-        abandoned.delete();
         discarding = 0;
         next_index += next_index % 2;
         produced = next_index;
         if (state == CHECK_FLUSH) state = CHECK_ALIGN;
+        if (state != CHECK_DRAIN) abandoned.delete();
       end else if (expected.size() != 0) begin
         fail($sformatf("%0d words of the previous stream were never sent", expected.size()));
         next_index += expected.size();
@@ -222,6 +229,21 @@ package pcs_ref_pkg;
       expected.delete();
       discarding = 1;
       state = CHECK_FLUSH;
+    endfunction
+
+    // The port is disabled: the FIFO sends the entries already in it, which continue the stream,
+    // underflows once and then sends zeros. A drain that is still going on when the port is active
+    // again ends before the new stream's first word.
+    function void drain_fifo();
+      if (state != CHECK_DRAIN) begin
+        drain_running = (state == CHECK_RUN);
+        drain_index = next_index;
+        drained = 0;
+      end
+      foreach (expected[i]) abandoned.push_back(expected[i]);
+      expected.delete();
+      discarding = 1;
+      state = CHECK_DRAIN;
     endfunction
 
     function void pump();
@@ -372,6 +394,37 @@ package pcs_ref_pkg;
             return 0;
           end
           fail($sformatf("word %08h after core reset is no continuation of the old stream", word));
+          return 0;
+        end
+        CHECK_DRAIN: begin
+          if (word == 0) begin
+            if (!drain_running) return 0;
+            if ((drain_index + drained) % 2 != 0) fail($sformatf("zero word inside an entry after %0d drained words", drained));
+            lost += abandoned.size();
+            abandoned.delete();
+            underflows++;
+            drain_running = 0;
+            state = CHECK_ALIGN;
+            return 0;
+          end
+          if (abandoned.size() > 0 && word == abandoned[0]) begin
+            void'(abandoned.pop_front());
+            drained++;
+            drain_running = 1;
+            return 0;
+          end
+
+          // nothing was left in the FIFO, so the new stream follows at once
+          if (!drain_running && expected.size() > 0 && word == expected[0]) begin
+            lost += abandoned.size();
+            abandoned.delete();
+            state = CHECK_ALIGN;
+            return check(word, now);
+          end
+          if (drain_running && abandoned.size() == 0) fail($sformatf("word %08h follows %0d drained words without an underflow%s", word, drained, history(word)));
+          else if (drain_running) fail($sformatf("word %08h after %0d drained words, expected %08h or an underflow%s", word, drained, abandoned[0], history(word)));
+          else fail($sformatf("word %08h while the disabled lane drains, expected %08h of the old stream or %08h of the new%s", word,
+                              abandoned.size() > 0 ? abandoned[0] : 0, expected.size() > 0 ? expected[0] : 0, history(word)));
           return 0;
         end
         default: return 0;

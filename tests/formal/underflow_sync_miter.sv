@@ -32,7 +32,7 @@ module underflow_sync_miter (
   logic        underflow_event;
   logic        underflow_event_inverted;
 
-  lane_fifo_shadow dut (.core_clk, .core_reset, .serdes_clk, .serdes_reset, .scan_en(1'b0), .write_valid, .write_data,
+  lane_fifo_shadow dut (.core_clk, .core_reset, .serdes_clk, .serdes_reset, .scan_en(1'b0), .lane_active(1'b1), .write_valid, .write_data,
                         .write_ready, .ser_data, .underflow_event, .underflow_event_inverted);
 
 `ifdef THIRD_EDGE

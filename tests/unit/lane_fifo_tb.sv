@@ -24,6 +24,7 @@ module lane_fifo_tb;
   logic [31:0] ser_data;
   logic        underflow_event;
   logic        underflow_toggle;
+  logic        lane_active;
 
   lane_fifo #(
     .DEPTH (DEPTH)
@@ -33,6 +34,7 @@ module lane_fifo_tb;
     .serdes_clk       (serdes_clk),
     .serdes_reset     (serdes_reset),
     .scan_en          (1'b0),
+    .lane_active      (lane_active),
     .write_valid      (write_valid),
     .write_data       (write_data),
     .write_ready      (write_ready),
@@ -243,6 +245,8 @@ module lane_fifo_tb;
   end
 
   // output checker
+  // words from drain_boundary on were written after the last drain began
+  longint drain_boundary = -1;
   bit     expect_upper;
   bit     previous_upper;
   bit     last_toggle;
@@ -316,8 +320,11 @@ module lane_fifo_tb;
         fail($sformatf("lower half %h, expected word %0d", data, expected[0].serial));
         expect_upper = 1'b0;
       end else begin
-        if (!was_upper && !expected[0].droppable && queued_before < START_LEVEL) begin
+        if (!was_upper && !expected[0].droppable && queued_before < START_LEVEL && expected[0].serial >= drain_boundary) begin
           fail($sformatf("read side started with %0d words written", queued_before));
+        end
+        if (was_upper && current_serial < drain_boundary && expected[0].serial >= drain_boundary) begin
+          fail($sformatf("word %0d written after the drain follows the drained word %0d without an underflow", expected[0].serial, current_serial));
         end
         current_serial = expected[0].serial;
         expect_upper = 1'b1;
@@ -562,6 +569,57 @@ module lane_fifo_tb;
     core_reset = 1'b0;
   endtask
 
+  // the lane inactive for a number of core cycles, with no write offered
+  task automatic lane_inactive(int cycles);
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    drain_boundary = offered;
+    lane_active = 1'b0;
+    core_cycles(cycles);
+    #(DRIVE_DELAY);
+    lane_active = 1'b1;
+  endtask
+
+  // Entries below the start level leave once the lane goes inactive and end with exactly one
+  // underflow. Words written from the next activation on follow only after that underflow.
+  task automatic drain_below_start(int cycles, longint old_words);
+    longint words_before;
+    longint underflows_before;
+    longint events_before;
+    wait_idle();
+    core_cycles(10);
+    words_before = output_words;
+    underflows_before = underflows;
+    events_before = core_events;
+    write_words(int'(old_words));
+    serdes_cycles(40);
+    if (output_words != words_before) begin
+      fail($sformatf("%0d words sent with %0d entries below the start level", output_words - words_before, old_words));
+    end
+    if (cycles > 100) begin
+      lane_inactive(cycles);
+      if (output_words - words_before != old_words || underflows - underflows_before != 1) begin
+        fail($sformatf("while inactive for %0d cycles the lane sent %0d of %0d words with %0d underflows, expected one",
+                       cycles, output_words - words_before, old_words, underflows - underflows_before));
+      end
+      if (expected.size() != 0) begin
+        fail($sformatf("%0d words still queued after the drain", expected.size()));
+      end
+    end else begin
+      lane_inactive(cycles);
+    end
+    write_words(4);
+    wait_idle();
+    core_cycles(10);
+    if (output_words - words_before != old_words + 4 || underflows - underflows_before != 2) begin
+      fail($sformatf("%0d words and %0d underflows after the drain and four new words, expected %0d and 2",
+                     output_words - words_before, underflows - underflows_before, old_words + 4));
+    end
+    if (core_events - events_before != underflows - underflows_before) begin
+      fail($sformatf("%0d underflow events reached the core side, expected %0d", core_events - events_before, underflows - underflows_before));
+    end
+  endtask
+
   task automatic shift_read_phase();
     serdes_shift = $urandom_range(int'(SERDES_PERIOD) - 1, 0);
   endtask
@@ -582,6 +640,7 @@ module lane_fifo_tb;
   // sequence
   int     seed;
   longint base;
+  longint words_mark;
   int     sustained_underflows;
 
   initial begin
@@ -595,6 +654,7 @@ module lane_fifo_tb;
       $display("checker view of the pointers uses the binary index");
     end
     serdes_jitter = 0;
+    lane_active = 1'b1;
     burst_limit = 3 * DEPTH;
     idle_limit = 12;
 
@@ -656,6 +716,32 @@ module lane_fifo_tb;
     core_cycles(20);
     if (core_events != base) begin
       fail($sformatf("serdes reset alone gave %0d underflow events", core_events - base));
+    end
+    end_section();
+
+    begin_section("drain of one entry below the start level, inactive for 2 cycles");
+    drain_below_start(2, 1);
+    end_section();
+
+    begin_section("drain of one entry below the start level, inactive for 300 cycles");
+    drain_below_start(300, 1);
+    end_section();
+
+    begin_section("drain of an idle lane");
+    wait_idle();
+    base = underflows;
+    words_mark = output_words;
+    lane_inactive(2);
+    serdes_cycles(40);
+    write_words(1);
+    serdes_cycles(40);
+    if (underflows != base || output_words != words_mark) begin
+      fail("an idle lane sent words or underflowed after going inactive");
+    end
+    write_words(1);
+    wait_idle();
+    if (output_words - words_mark != 2 || underflows - base != 1) begin
+      fail($sformatf("%0d words and %0d underflows after two words, expected 2 and 1", output_words - words_mark, underflows - base));
     end
     end_section();
 
