@@ -3,24 +3,21 @@ source $flow_dir/kit.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 
-# Clock pin transition at the typical corner, where sign-off judges the clock nets (60 ps, the
-# specification's clock transition limit). The drivers of clock pins over the target go to a
-# faster threshold of the same cell: footprint and pins stay, so no wire moves and the extracted
-# wires stay valid. Run T19 ended with one register at 60.8 ps: g_column[5].u_station's
-# response_valid_in, hung at the west end of a 110 um leaf net of column 6's tree, whose driver
-# is a BUFx8 at the low threshold. The stage runs ahead of the threshold ECO, whose hold repair
-# then sees the earlier clock at the leaf's registers.
+# Clock pin transition at SS, where the specification holds the clock nets to 60 ps. The drivers
+# of clock pins over the target go to a faster threshold of the same cell: footprint and pins
+# stay, so no wire moves and the extracted wires stay valid. The stage runs ahead of the
+# threshold ECO, whose hold repair then sees the earlier clock at the leaf's registers.
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set eco_spef $::env(ECO_SPEF)
 set limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] ? $::env(CLOCK_SLEW_LIMIT_PS) : 60.0}]
-# On run T19's final database the flow's extraction read 60.8 ps at that pin, and sign-off's
-# 60.848 ps: the target leaves 1 ps for the difference.
+# The flow's extraction and sign-off's differ by a few hundredths of a ps at a clock pin (run
+# T19's final database), and the target leaves 1 ps for that.
 set target [expr {[info exists ::env(CLOCK_SLEW_TARGET_PS)] ? $::env(CLOCK_SLEW_TARGET_PS) : 59.0}]
-puts "clock slew eco: $eco_input to $eco_output on $eco_spef.spef, target $target ps, limit $limit ps at TT"
+puts "clock slew eco: $eco_input to $eco_output on $eco_spef.spef, target $target ps, limit $limit ps at SS"
 
 read_db $result_dir/$eco_input.odb
-read_corner_libraries TT
+read_corner_libraries SS
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

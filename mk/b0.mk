@@ -36,7 +36,7 @@ endef
 
 .PHONY: b0-partition b0-partition-eco b0-views-partition b0-changes-partition b0-top b0-top-eco b0-changes-top \
 	b0-signoff-partition b0-signoff-top b0-check-metrics-partition b0-check-metrics-top b0-check-flat-timing \
-	b0-check-scan-partition b0-check-scan-top b0-checks
+	b0-check-scan-partition b0-check-scan-top b0-check-clock-slew-partition b0-check-clock-slew-top b0-checks
 
 # partition: one ECO for all eight placements
 $(B0_PARTITION)/eco.hash: FORCE
@@ -170,6 +170,12 @@ b0-check-metrics-top:
 b0-check-flat-timing:
 	$(MAKE) --no-print-directory check-flat-timing $(B0_CHECKS)
 
+b0-check-clock-slew-partition:
+	$(MAKE) --no-print-directory check-clock-slew-partition $(B0_CHECKS)
+
+b0-check-clock-slew-top:
+	$(MAKE) --no-print-directory check-clock-slew-top $(B0_CHECKS)
+
 b0-check-scan-partition:
 	$(MAKE) --no-print-directory check-scan-partition CHECKS_SIM=$(B0)/checks_sim SCAN_PARTITION_DB=$(B0_PARTITION)/6_final.odb
 
@@ -177,7 +183,8 @@ b0-check-scan-top:
 	$(MAKE) --no-print-directory check-scan-top CHECKS_SIM=$(B0)/checks_sim SCAN_PARTITION_DB=$(B0_PARTITION)/6_final.odb \
 	    SCAN_TOP_DB=$(B0_TOP)/6_final.odb
 
-B0_CHECK_STEPS := b0-check-metrics-partition b0-check-metrics-top b0-check-scan-partition b0-check-scan-top b0-check-flat-timing
+B0_CHECK_STEPS := b0-check-metrics-partition b0-check-metrics-top b0-check-scan-partition b0-check-scan-top b0-check-flat-timing \
+	b0-check-clock-slew-partition b0-check-clock-slew-top
 b0-checks:
 	@passed=0; failed=0; missed=""; \
 	for step in $(B0_CHECK_STEPS); do \

@@ -19,6 +19,7 @@ CHECKS_SDC_VARIANT ?=
 # placed databases for the estimate and the self-tests, which need no final layout
 CHECKS_PLACED_PARTITION_ODB ?= build/pcs_partition/4_2_place.odb
 CHECKS_PLACED_TOP_ODB ?= build/dispur_pcs/4_2_place.odb
+CHECKS_CTS_PARTITION_ODB ?= build/pcs_partition/5_cts.odb
 
 CHECKS_ESTIMATE := $(CHECKS_BUILD)/estimate
 CHECKS_SELFTEST := $(CHECKS_BUILD)/selftest
@@ -33,9 +34,11 @@ CHECKS_FINAL_TOP_LIBS = SS $(CHECKS_FINAL_PARTITION_VIEWS)/pcs_partition_SS.lib 
 CHECKS_METRICS_ENV = KIT_LIB=$(CHECKS_KIT_LIB) THREADS=$(CHECKS_THREADS) PARTITION_DESIGN=pcs_partition
 CHECKS_FLAT_ENV = KIT_LIB=$(CHECKS_KIT_LIB) MACRO_LIBS=$(CHECKS_REGFILE_LIB) TOP_DESIGN=dispur_pcs \
 	PARTITION_DESIGN=pcs_partition
+CHECKS_CLOCK_ENV = KIT_LIB=$(CHECKS_KIT_LIB) THREADS=$(CHECKS_THREADS)
 
 .PHONY: check-layout check-metrics-partition check-metrics-top check-flat-timing check-flat-timing-estimate \
-	check-metrics-partition-selftest check-metrics-top-selftest check-flat-timing-selftest
+	check-metrics-partition-selftest check-metrics-top-selftest check-flat-timing-selftest \
+	check-clock-slew-partition check-clock-slew-top check-clock-slew-selftest
 
 # $(call metrics,LEVEL,DATABASE,LIBRARIES,PARASITICS,EXTRA): B0 lists at FF and SS in both modes,
 # then the layout figures and the forecast. Old lists are removed first, so a session that
@@ -68,6 +71,26 @@ check-metrics-partition: kit
 
 check-metrics-top: kit
 	$(call metrics,dispur_pcs,$(CHECKS_TOP_ODB),$(CHECKS_FINAL_TOP_LIBS),$(CHECKS_TOP_PARASITICS),PARTITION_ODB=$(CHECKS_PARTITION_ODB))
+
+# $(call clock_slew,LEVEL,DATABASE,LIBRARIES,PARASITICS): clock pin transition at SS on the
+# functional constraints and sign-off's SS extraction
+define clock_slew
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@start=$$(date +%s); status=0; log=$(CHECKS_BUILD)/$(1)/clock_slew.log; \
+	env $(CHECKS_CLOCK_ENV) MACRO_LIB_CORNERS="$(3)" ODB_FILE=$(2) \
+	    SDC_FILE=constraints/$(1).$(CHECKS_SDC_VARIANT)func.sdc SPEF_FILE=$(4)/SS.spef \
+	    $(CHECKS_OPENROAD) scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
+	grep -E "^(pass|FAIL|note|worst|clock_slew)" $$log || tail -5 $$log; \
+	if [ $$status -eq 0 ]; then verdict=pass; else verdict="FAIL, see $$log"; fi; \
+	echo "$@: $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	[ $$status -eq 0 ]
+endef
+
+check-clock-slew-partition: kit
+	$(call clock_slew,pcs_partition,$(CHECKS_PARTITION_ODB),$(CHECKS_PARTITION_LIBS),$(CHECKS_PARTITION_PARASITICS))
+
+check-clock-slew-top: kit
+	$(call clock_slew,dispur_pcs,$(CHECKS_TOP_ODB),$(CHECKS_FINAL_TOP_LIBS),$(CHECKS_TOP_PARASITICS))
 
 # $(call flat_timing,FOLDER,TOP NETLIST,PARTITION NETLIST,PARASITICS,CLOCKS,SPEF FOLDERS): one sta
 # session for each corner and mode
@@ -162,9 +185,29 @@ check-flat-timing-selftest: $(CHECKS_ESTIMATE)/pcs_partition.spef $(CHECKS_ESTIM
 	$(call expect_failure,no_parasitics,^FAIL [0-9]{5}[0-9]* loaded drivers without parasitics,$(CHECKS_FLAT_SELFTEST) TOP_NETLIST=$(CHECKS_ESTIMATE)/dispur_pcs.v PARTITION_SPEF=tests/own_layout/one_net.spef $(CHECKS_STA) scripts/flat_timing.tcl) || status=1; \
 	$(selftest_verdict)
 
+# The weak buffer goes into the partition's tree as the clock tree stage built it, so the
+# self-test needs build/pcs_partition/5_cts.odb and no routed layout. Its runs use placement
+# parasitics, apart from the one that is given no SPEF.
+CHECKS_CLOCK_SELFTEST = env $(CHECKS_CLOCK_ENV) MACRO_LIB_CORNERS="$(CHECKS_PARTITION_LIBS)" \
+	SDC_FILE=constraints/pcs_partition.func.sdc
+
+$(CHECKS_SELFTEST)/weak_clock_partition.odb: $(CHECKS_CTS_PARTITION_ODB) tests/own_layout/weak_clock_buffer.tcl
+	@mkdir -p $(@D)
+	env ODB_FILE=$< BAD_ODB=$@ $(CHECKS_OPENROAD) tests/own_layout/weak_clock_buffer.tcl > $(@D)/weak_clock_partition.log 2>&1 \
+	    || { tail -5 $(@D)/weak_clock_partition.log; rm -f $@; exit 1; }
+	@grep "^swapped" $(@D)/weak_clock_partition.log
+
+check-clock-slew-selftest: $(CHECKS_SELFTEST)/weak_clock_partition.odb kit
+	@status=0; \
+	$(call expect_failure,clock_slew_missing_spef,^FAIL missing SPEF .*missing.spef,$(CHECKS_CLOCK_SELFTEST) ODB_FILE=$(CHECKS_CTS_PARTITION_ODB) SPEF_FILE=$(CHECKS_SELFTEST)/missing.spef $(CHECKS_OPENROAD) scripts/clock_slew.tcl) || status=1; \
+	$(call expect_failure,clock_slew_weak_buffer,^FAIL [0-9]+ clock pins over 60.0 ps.* driven by weak_clock_buffer/Y,$(CHECKS_CLOCK_SELFTEST) ODB_FILE=$< PARASITICS=placement $(CHECKS_OPENROAD) scripts/clock_slew.tcl) || status=1; \
+	$(call expect_failure,clock_slew_limit,^FAIL [0-9]+ clock pins over 10.0 ps,$(CHECKS_CLOCK_SELFTEST) ODB_FILE=$(CHECKS_CTS_PARTITION_ODB) PARASITICS=placement LIMIT_PS=10 $(CHECKS_OPENROAD) scripts/clock_slew.tcl) || status=1; \
+	$(selftest_verdict)
+
 # every check and self-test runs, and the summary line counts them
 CHECKS_LAYOUT_STEPS := check-metrics-partition-selftest check-metrics-top-selftest check-flat-timing-selftest \
-	check-metrics-partition check-metrics-top check-flat-timing
+	check-clock-slew-selftest check-metrics-partition check-metrics-top check-flat-timing \
+	check-clock-slew-partition check-clock-slew-top
 check-layout:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CHECKS_LAYOUT_STEPS); do \

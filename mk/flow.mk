@@ -340,11 +340,11 @@ $(TOP)/extract_resize.hash: FORCE $(TOP)/5_4_resize.odb
 $(TOP)/5_4_resize.spef: $(TOP)/extract_resize.hash
 	$(call run_stage,$(TOP)/logs/5_4_resize_extract.log,env $(TOP_LATE_ENV) EXTRACT_DB=5_4_resize openroad -no_init -no_splash -exit flow/extract.tcl)
 
-# Clock pins over the transition limit at TT, where sign-off judges the clock nets: their drivers
-# go to a faster threshold ahead of the threshold ECO, whose hold repair then sees the earlier
-# clock (flow/clock_slew_eco.tcl). No wire moves.
+# Clock pins over the transition limit at SS: their drivers go to a faster threshold ahead of
+# the threshold ECO, whose hold repair then sees the earlier clock (flow/clock_slew_eco.tcl). No
+# wire moves.
 $(TOP)/clock.hash: FORCE $(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef
-	$(call content_hash,$(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef $(TOP_VIEWS)/pcs_partition_TT.lib \
+	$(call content_hash,$(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
 	    flow/clock_slew_eco.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_4_clock.odb: $(TOP)/clock.hash
 	$(call run_stage,$(TOP)/logs/5_4_clock.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_resize ECO_OUTPUT=5_4_clock \
