@@ -1000,6 +1000,13 @@ BUFx16f tap buffer over each partition's clock pin. The ``core_clk`` tap of each
 chain of BUFx4 delay cells to a column net, which carries the top's own registers placed above that
 partition (retiming registers, register station and bus), and column 0 also takes the west region.
 The tree builder makes only these column trees, the ``ahb_hclk`` tree and the gated nets below them.
+The ``ahb_hclk`` tree starts below a BUFx4 at the port, because the tree's BUFx16f root loads the
+port's driving cell to 160 ps at SS. The builder leaves the sinks of the stations' gated nets and of
+the column leaves spread along the strip, up to 150 um for eight sinks, and put a clock pin at 85 ps
+at SS whatever the driver's size. Before the chains are sized, the sinks of each such net are
+therefore split in x into groups of 30 um and at most 16 sinks, and each group gets a BUFx4 (BUFx8
+above five sinks) at its centre. A net whose driver is more than 40 um from a sink gets one the same
+way.
 Each column has two chains from its tap: one to the column net, which carries the registers, and
 one to a gate net, which carries the column's clock gates. The gated registers sit a gate and a tree
 further down, about 90 ps at SS. With one chain for both, the retiming registers arrived 43 ps ahead
@@ -1055,7 +1062,11 @@ within 0.8 ps on the hold checks of six inputs (``cfg_mode[7]``, ``cfg_mode[6]``
 their setup checks, which 5% of the flip-flops' library setup times (up to 56 ps at SS) accounts
 for. The view without derates was 41 ps optimistic on the setup check of ``cfg_mode[7]``.
 
-Clock nets are held to 60 ps transition by the SDC. Clock buffers are LVT, logic is RVT and LVT, and
+Clock pins are held to 60 ps of transition at SS. The SDC's ``set_max_transition -clock_path`` does
+not check this, because OpenSTA's ``report_check_types -max_slew`` ignores the clock-path form, so
+clock pins are checked at SS by the project's own clock slew check on the extracted wires
+(``make check-clock-slew-partition``, ``check-clock-slew-top`` and their B0 forms), and sign-off
+itself judges clock pins at TT. Clock buffers are LVT, logic is RVT and LVT, and
 setup repair swaps a cell to SLVT only where a path needs it, on at most 25% of the cells.
 
 Repair and the B0 margins
@@ -1180,14 +1191,10 @@ and its reversal moved a leaf's clock arrival by 3 ps under the placement estima
 with the same estimate read back from a SPEF file).
 
 Ahead of the threshold stage, the top's clock slew stage (``5_4_clock``, ``flow/clock_slew_eco.tcl``)
-times the design at TT, the corner at which sign-off judges the 60 ps clock transition limit, on
-the resize stage's extraction, and moves the driver of each clock pin over 59 ps to a faster
-threshold of the same cell. The threshold stage then reads the same extraction and sees the earlier
-clock in its hold repair. In run T19 one register of column 5's register station, hung at the west
-end of a 110 um leaf net of column 6's tree, read 60.8 ps in the flow and 60.848 ps in sign-off;
-with the leaf's BUFx8 at SLVT it reads 58.4 ps (run T21). The tree builder's clusters are not
-changed by this stage, so a longer leaf net in another build may need a stronger driver, which
-the stage does not try; it reports every clock pin left over 59 ps.
+times the design at SS on the resize stage's extraction, and moves the driver of each clock pin over
+59 ps to a faster threshold of the same cell. The threshold stage then reads the same extraction and
+sees the earlier clock in its hold repair. The stage changes no cell's footprint and no cluster, so a
+pin that a faster threshold cannot bring under 59 ps is reported and left to the clock slew check.
 
 Sizes and margins
 =================

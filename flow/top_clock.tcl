@@ -255,9 +255,24 @@ proc before_clock_tree {} {
         puts "clock core_clk: $prefix starts with $cells chain cells"
     }
 
+    # The AHB clock port is driven like every input, by a BUFx4 in the constraints, and the
+    # tree's BUFx16f root loaded it to 160 ps at SS, which the AHB registers still saw at 85 ps.
+    # A small buffer at the port takes that load, and the tree starts below it.
+    set ahb_port [$block findBTerm ahb_hclk]
+    set ahb_port_net [$ahb_port getNet]
+    set ahb_net [odb::dbNet_create $block ahb_hclk_port]
+    $ahb_net setSigType CLOCK
+    foreach iterm [$ahb_port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $ahb_net
+    }
+    set ahb_box [$ahb_port getBBox]
+    connect_cell [new_clock_cell BUFx4_ASAP7_75t_L ahb_hclk_port_buffer \
+        [ord::dbu_to_microns [$ahb_box xMin]] [ord::dbu_to_microns [$ahb_box yMin]]] $ahb_port_net $ahb_net
+
     # the tree builder makes the column and gate trees, the AHB clock and every gated net
     set nets [dict keys $column_nets]
-    lappend nets ahb_hclk
+    lappend nets ahb_hclk_port
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
             lappend nets [[[$inst findITerm GCLK] getNet] getName]
@@ -343,6 +358,123 @@ proc chain_gaps {insertion} {
     return $gaps
 }
 
+# The 60 ps clock transition must hold at SS. The stations' gated nets and the column trees' leaves
+# run along the strips, up to 150 um for eight sinks, which put a clock pin at 85 ps at SS
+# whatever the driver's size. Sinks of a net that spans more than leaf_span are split in x into
+# groups of that span, at most leaf_sinks each, and each group gets a buffer of its own at its
+# centre, driven from the net.
+set leaf_span 30.0
+set leaf_sinks 16
+
+# The tree builder also left the AHB slave's registers 45 um from their leaf driver, at 85 ps at
+# SS. A net whose driver is farther than leaf_reach from a sink gets a buffer beside its sinks
+# in the same way, even as one group.
+set leaf_reach 40.0
+
+proc clock_pins_over {target} {
+    set result {}
+    foreach net [get_nets -hierarchical *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} continue
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $target} {
+                lappend result [list $pin $slew]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 1 $result]
+}
+
+proc iterm_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc split_clock_leaves {} {
+    set block [ord::get_db_block]
+    set count 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_name [[$driver getInst] getName]
+        if {[regexp {_trunk|_delay_[0-9]+$} $driver_name]} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            lassign [iterm_location $iterm] x y
+            lappend sinks [list $x $y $iterm]
+        }
+        if {[llength $sinks] == 0} continue
+        set sinks [lsort -real -index 0 $sinks]
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        set ys [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+        lassign [iterm_location $driver] driver_x driver_y
+        set reach 0.0
+        foreach sink $sinks {
+            set reach [expr {max($reach, abs([lindex $sink 0] - $driver_x) + abs([lindex $sink 1] - $driver_y))}]
+        }
+        set far [expr {$reach > $::leaf_reach}]
+        if {!$far && [lindex $xs end] - [lindex $xs 0] <= $::leaf_span && [lindex $ys end] - [lindex $ys 0] <= $::leaf_span} continue
+        set groups {}
+        set group {}
+        foreach sink $sinks {
+            if {[llength $group] > 0 && ([lindex $sink 0] - [lindex $group 0 0] > $::leaf_span \
+                    || [llength $group] == $::leaf_sinks)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $sink
+        }
+        lappend groups $group
+        if {[llength $groups] < 2 && !$far} continue
+        incr nets
+        set index 0
+        foreach group $groups {
+            set name "[$net getName]_split_$index"
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+            set group_net [odb::dbNet_create $block $name]
+            $group_net setSigType CLOCK
+            set master [expr {[llength $group] > 5 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+            set buffer [new_clock_cell $master ${name}_buffer $x $y]
+            connect_cell $buffer $net $group_net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            incr index
+            incr count
+        }
+    }
+    puts "clock slew: $count leaf buffers on $nets clock nets longer than $::leaf_span um"
+    estimate_parasitics -placement
+    set over [clock_pins_over 50.0]
+    puts [format "clock slew: %d clock pins over 50 ps at SS on the placement estimate" [llength $over]]
+    foreach entry [lrange $over 0 9] {
+        puts [format "  %.1f ps %s" [lindex $entry 1] [get_full_name [lindex $entry 0]]]
+    }
+}
+
+proc clock_pins_over {target} {
+    set result {}
+    foreach net [get_nets -hierarchical *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} continue
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $target} {
+                lappend result [list $pin $slew]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 1 $result]
+}
+
 # Each chain grows or shrinks by one cell at a time until its registers arrive within half a
 # cell of the target. The head cell's drive strength then trims what is left.
 proc after_clock_tree {} {
@@ -351,6 +483,7 @@ proc after_clock_tree {} {
     dict for {prefix tap_net} $::chain_taps {
         place_chain $prefix
     }
+    split_clock_leaves
     for {set round 0} {$round < 30} {incr round} {
         set changed 0
         dict for {prefix entry} [chain_gaps $insertion] {
