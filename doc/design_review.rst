@@ -215,12 +215,15 @@ The micro-architecture that followed the plan was reviewed in the same way.
      - After an AHB reset the core side can still finish the access that was abandoned and return its
        response. The first access after the reset takes that response as its own and is itself never
        performed.
-     - Fixed. ``reg_bus_master`` withdraws a request that drops while its access is on the bus, lets
-       the access drain and never acknowledges it. It also withdraws while it sees the AHB reset,
-       which reaches it from a register in the AHB domain through a reset synchronizer.
-       ``ahb_slave`` raises a new request only when it sees the acknowledge low.
+     - Fixed. An AHB reset never drops a raised request. ``ahb_slave`` keeps it up as an orphan until
+       it sees the acknowledge and discards that response, and raises a new request only when it sees
+       the acknowledge low, so every acknowledge answers its own request. A withdrawal of the AHB
+       reset inside ``reg_bus_master`` was tried first. With crossing delays a response one core edge
+       ahead of the synchronized reset still raised a one-cycle acknowledge that the next read took.
      - ``+test=ahb_reset`` (reads of partition 7 abandoned after 0 to 13 wait cycles, each followed
-       by a write and a read of partition 0 that must return the new value)
+       by a write and a read of partition 0 that must return the new value), ``make
+       test-ahb-crossing`` (one-cycle resets swept over clock phase, reset cycle, bus latency and
+       crossing delays up to their bound)
    * - S5
      - serious
      - During a SerDes reset the read pointer is held at zero, so the FIFO looks empty to the write
@@ -231,6 +234,15 @@ The micro-architecture that followed the plan was reviewed in the same way.
        credits stop.
      - ``+test=core_reset`` (no credit pulse while the SerDes side is held in reset),
        ``+test=serdes_reset``, ``make test-unit`` (resets of each side)
+   * - S6
+     - serious
+     - A lane that underflowed keeps one later entry below the start level. When its port is
+       disabled the entry stays, and the next activation's first entry lifts the level to two, so the
+       old entry leads the new stream.
+     - Fixed. A lane whose port goes inactive drains: the write side holds and toggles a request, the
+       read side sends every entry, underflows once if it ran and answers once idle and empty.
+     - ``+test=drain_short``, ``+test=drain_long`` (25G entry below the start level, 100G group cut
+       after its first entry), ``make test-unit`` (lane inactive for 2 and for 300 cycles)
 
 Faults found by model checking
 ==============================
