@@ -1192,9 +1192,9 @@ with the same estimate read back from a SPEF file).
 
 Ahead of the threshold stage, the top's clock slew stage (``5_4_clock``, ``flow/clock_slew_eco.tcl``)
 times the design at SS on the resize stage's extraction, and moves the driver of each clock pin over
-59 ps to a faster threshold of the same cell. The threshold stage then reads the same extraction and
+55 ps to a faster threshold of the same cell. The threshold stage then reads the same extraction and
 sees the earlier clock in its hold repair. The stage changes no cell's footprint and no cluster, so a
-pin that a faster threshold cannot bring under 59 ps is reported and left to the clock slew check.
+pin that a faster threshold cannot bring under 55 ps is reported and left to the clock slew check.
 
 Sizes and margins
 =================

@@ -11,9 +11,10 @@ set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set eco_spef $::env(ECO_SPEF)
 set limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] ? $::env(CLOCK_SLEW_LIMIT_PS) : 60.0}]
-# The flow's extraction and sign-off's differ by a few hundredths of a ps at a clock pin (run
-# T19's final database), and the target leaves 1 ps for that.
-set target [expr {[info exists ::env(CLOCK_SLEW_TARGET_PS)] ? $::env(CLOCK_SLEW_TARGET_PS) : 59.0}]
+# The routed top's station clock gates read 58.9 ps at SS on BUFx4 leaf buffers. The target
+# leaves 5 ps below the limit, so that those drivers go to a faster threshold ahead of the B0 ECO,
+# which freezes the tree, and of any difference between the flow's extraction and sign-off's.
+set target [expr {[info exists ::env(CLOCK_SLEW_TARGET_PS)] ? $::env(CLOCK_SLEW_TARGET_PS) : 55.0}]
 puts "clock slew eco: $eco_input to $eco_output on $eco_spef.spef, target $target ps, limit $limit ps at SS"
 
 read_db $result_dir/$eco_input.odb
