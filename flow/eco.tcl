@@ -254,7 +254,17 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+# In the partition, new and resized cells keep a site clear on each side. In run P20's first
+# attempt a cell legalized against a flip-flop left its SI pin without an access point
+# (DRT-1231), which stops the router.
+if {$::env(LEVEL) eq "partition"} {
+    set changed_cells [lmap inst $changed {sta::find_instance [$inst getName]}]
+    set_placement_padding -instances $changed_cells -left 1 -right 1
+}
 detailed_placement
+if {$::env(LEVEL) eq "partition"} {
+    set_placement_padding -instances $changed_cells -left 0 -right 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

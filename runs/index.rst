@@ -494,6 +494,28 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - n/r
      - n/r
      - r1_release_build.rst
+   * - P20
+     - pcs_partition
+     - lane FIFO drain RTL from an empty folder; detailed routing 0 violations, clock pins 45.3 ps at SS; first ECO stopped on DRT-1231, second running (figures at global routing)
+     - -1.2
+     - -0.0
+     - +6.0
+     - 0
+     - 0
+     - 11,918
+     - 149.0 x 166.6
+     - p20_t23_drain_orphan_clock_ss.rst
+   * - T23
+     - dispur_pcs
+     - orphan AHB request RTL and leaf clock nets split in 30 um groups; detailed routing 0 violations, clock pins 58.9 ps at SS; first ECO running (figures at global routing)
+     - -0.6
+     - -0.0
+     - +5.6
+     - 247
+     - 0
+     - 4,291
+     - 1,223.9 x 180.1
+     - p20_t23_drain_orphan_clock_ss.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and

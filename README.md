@@ -16,18 +16,18 @@ databases under revised aging and correlation guidance (hold met at FF with 10 p
 uncertainty, signal nets held to 85 ps of transition), with the clock tree, macros, pins, outline
 and power grid frozen, and at most 4% of each level's instances added or resized and 2% moved.
 
-**Status: not signed off, no release.** Every check of the `signoff` command passes at every
-level of both revisions except the top's mutant score, which is open at both revisions on a
-`tool:` row of the pending list. The partition ends **SIGNOFF PASS** in A0 (run P16, built by `make`
-from an empty build folder) and in B0 (run P17; run P19 rebuilt it byte for byte). The top ends
-**SIGNOFF OPEN** in A0 (run T21: 28 checks passed, open: mutants) and in B0 (run T22: 29 passed,
-open: mutants, on the pending list's B0 row; `runs/t21_t22_clock_slew_b0_top.rst`). The top's
-hold-cell share (12.42%) misses its bar after two attempts. `make handoff` has written the views of
-both levels and both revisions from these databases. Release 1.0 is not declared, because no single
-`make signoff` from a clean checkout has finished: that build, run R1 on a fresh clone of commit
-3037f6f, takes more than one session and resumes at its first unfinished stage
-(`runs/r1_release_build.rst`). The top's mutants check, run again on signoff 1.6d, gave the same
-24 of 30 and proved none of the survivors equivalent. Figures name
+**Status: not signed off, no release, new layout in progress.** The RTL now drains a lane whose
+port goes inactive and keeps a raised AHB request through an AHB reset, and clock pins are judged
+at 60 ps at SS (specification, sections Lane FIFO, Register block and Clock distribution). Both
+levels are being laid out again on this RTL: the partition (run P20) is routed with 0 violations
+and in its routed ECO, and the top (run T23) is routed with 0 violations and in its first ECO
+(`runs/p20_t23_drain_orphan_clock_ss.rst`). No level of the new layout has been signed off, B0 has
+not been built on it, and `make handoff` has not been run on it. The table below gives the
+sign-off figures of the previous layout (runs P16, P17, T21 and T22), which was signed off on the
+RTL before these changes and no longer matches it; only the rows that name P20 or T23 are of the
+new layout. On the previous layout the partition ended SIGNOFF PASS in A0 and B0, and the top
+SIGNOFF OPEN in both (mutants only), with its hold-cell share (12.42%) over the bar. Release 1.0 is
+not declared: it needs one `make signoff` from a clean checkout on the present RTL. Figures name
 the run that made them (`runs/index.rst`; P: partition, T: top) or the testbench run on the same
 RTL. RTL freeze starts from commit 254df35 (specification, section RTL freeze).
 
@@ -37,7 +37,7 @@ RTL. RTL freeze starts from commit 254df35 (specification, section RTL freeze).
 | SerDes word clock | 805.66 MHz | partition +493.9 ps at SS (P16); top +142.8 ps (T21, finishing report on the extracted wires) | partition +493.9 ps (P17); top +142.8 ps (T22, finishing report) |
 | AHB clock | 500 MHz | top +362.3 ps at SS (T21, finishing report) | top +362.4 ps (T22, finishing report) |
 | hold at FF | met; B0 with 10 ps of hold uncertainty | partition +3.2 ps (P16, PASS); top +4.6 ps in `func`, +4.0 ps in `shift` (T21) | partition +0.95 ps with 10 ps of uncertainty (P17, PASS); top +2.1 ps in both modes with 10 ps (T22) |
-| max transition | 110 ps signal (B0 85 ps), 60 ps clock | partition met (P16); top met, worst clock pin 58.4 ps at TT (T21) | partition met at 85 ps, worst 83.5 ps at SS (P17); top met, worst signal pin 82.9 ps at SS, clock 58.8 ps at TT (T22) |
+| max transition | 110 ps signal (B0 85 ps), 60 ps clock | signal met (P16, T21); clock pins at SS on the routed new layout before its ECOs: partition 45.3 ps (P20), top 58.9 ps (T23), by `scripts/clock_slew.tcl` on the flow's extraction | signal met at 85 ps, worst 83.5 ps at SS (P17), 82.9 ps (T22); clock pins not yet judged at SS on B0 |
 | I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget (P16); top port skew 55.2 ps, passes (T21) | partition as A0 (P17); top port skew 55.1 ps, passes (T22) |
 | size | about 28,000 cells per partition, 14,000 of top logic, 238,000 per edge | partition 63,535 cells after synthesis (P11), 79,837 after routing (P16); top 13,935 after synthesis (T10), 31,185 after routing (T21); whole edge 522,215 after synthesis, 669,881 after routing | partition 79,837 (P17, swaps only); top 31,190 (T22); whole edge 669,886 |
 | outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um, 6.80:1 (T21); partitions 149.0 x 166.6 um, 57.40% (P16) | frozen, unchanged (T22's frozen check) |
@@ -54,12 +54,13 @@ RTL. RTL freeze starts from commit 254df35 (specification, section RTL freeze).
 | flat timing | met at SS and FF in both modes | top met: `func` setup +3.5 / +194.0 ps and hold +19.4 / +3.2 ps at SS / FF, `shift` setup +66.5 / +322.1 ps and hold +22.2 / +6.2 ps (T21) | top met with the B0 constraints: `func` setup +3.5 / +193.6 ps and hold +14.9 / +1.0 ps at SS / FF, `shift` setup +66.5 / +322.1 ps and hold +18.1 / +1.2 ps (T22) |
 | power | none stated | partition 79.8 mW at TT on the workload (P16); top with its partitions 653.2 mW (T21) | partition 79.8 mW (P17); top 653.2 mW (T22) |
 
-Closed: the partition in A0 and B0; the top's sign-off in A0 and B0 on every check but the mutant
-score, including the clock slew that run T19 missed (a clock slew stage at TT, run T21) and the B0
-ECO within its caps; the scan shift through every chain of both levels (partition on P16 and P17,
-top on T21 and T22, 52 chains each); the four-state reset check, the latency check, the two mutant proofs and the flat
-timing check; the hand-off views of both revisions. Open, each in `signoff/pending` with its figure
-and cause:
+On the previous layout these were closed: the partition in A0 and B0; the top's sign-off in A0 and
+B0 on every check but the mutant score, and the B0 ECO within its caps; the scan shift through
+every chain of both levels (52 chains each); the four-state reset check, the latency check, the two
+mutant proofs and the flat timing check; the hand-off views of both revisions. On the present RTL
+the function checks of both levels pass (lock, design, bench with the drain tests, coverage), the
+top's mutants give the same 24 of 30, and `make test-ahb-crossing` passes 177,080 combinations.
+Open, each in `signoff/pending` with its figure and cause:
 
 - `dispur_pcs:mutants` and `dispur_pcs_b0:mutants`: 24 of 30 (bar 26) at both revisions, the same
   survivors. The command's own proof does not decide the top's survivors at its size, so two that
@@ -78,11 +79,13 @@ and cause:
   FF, a rebuild of both levels with another clock structure, and HB4xp67 already gives the most delay
   for its area of the kit's hold cells. Over the whole edge (the top's cells and its eight
   partitions') the share is 4.99% (T21 and P16); the specification holds each level to the bar.
-- Release 1.0 and its tag wait for one `make signoff` from a clean checkout. Run R1 is that build,
-  started on commit 3037f6f; it is longer than a session and has not finished.
+- The new layout (P20, T23): the ECOs, finishing, B0, sign-off and own checks of both levels.
+  Release 1.0 and its tag wait for one `make signoff` from a clean checkout on the present RTL; run
+  R1, on commit 3037f6f, was of the previous RTL and was not finished.
 
-The figures come from commit ca46c04's flow (runs T21 and T22, with P16, P17 and P19 for the
-partition; `runs/t21_t22_clock_slew_b0_top.rst`).
+The previous layout's figures come from commit ca46c04's flow (runs T21 and T22, with P16, P17 and
+P19 for the partition; `runs/t21_t22_clock_slew_b0_top.rst`); the new layout's from this commit's
+flow (runs P20 and T23).
 
 ## Repository
 
