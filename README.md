@@ -49,8 +49,8 @@ RTL. RTL freeze starts from commit 254df35 (specification, section RTL freeze).
 | B0 change caps | 4% added or resized, 2% moved | forecast: partition 28 changes (P16), top 39 (T21) | partition 124 of 79,837 cells (0.16%), 0 moved (P17); top 5 added, 29 resized and 180 swapped of 31,185 (0.69%), 12 moved (0.04%) by `make b0-changes-top`, 104 changed and 12 moved in sign-off's own count (T22) |
 | latency | 9 core cycles at most | FIFO write at core cycle 8 in every mode (`make check-latency`) | RTL unchanged |
 | throughput | 2.77 blocks per core cycle or more | 2.7776 (test=workload) | RTL unchanged |
-| mutants | 26 of 30, 14 of 20 in control | present RTL: partition 27 and 18 (function check of commit 296d8f5's tree), **top 24 and 19, open** (function check with the RTL changes, before the drain tests joined the bench); previous RTL: partition 28 and 20 (P16), top 24 and 19 (T21) | partition 28 and 20 (P17); **top 24 and 19, open** (T22) |
-| coverage | 90% of lines and branches | present RTL: partition 98.4% / 97.3% (commit 296d8f5's tree), top 98.5% / 97.5% (before the drain tests joined the bench); previous RTL: partition 98.3% / 97.2% (P16), top 98.5% / 97.4% (T21) | partition as A0 (P17); top as A0 (T22) |
+| mutants | 26 of 30, 14 of 20 in control | present RTL: partition 27 and 18 (function check of commit 296d8f5's tree), **top 24 and 19, open** (the same tree); previous RTL: partition 28 and 20 (P16), top 24 and 19 (T21) | partition 28 and 20 (P17); **top 24 and 19, open** (T22) |
+| coverage | 90% of lines and branches | present RTL: partition 98.4% / 97.3% (commit 296d8f5's tree), top 98.5% / 97.5% (the same tree); previous RTL: partition 98.3% / 97.2% (P16), top 98.5% / 97.4% (T21) | partition as A0 (P17); top as A0 (T22) |
 | flat timing | met at SS and FF in both modes | top met: `func` setup +3.5 / +194.0 ps and hold +19.4 / +3.2 ps at SS / FF, `shift` setup +66.5 / +322.1 ps and hold +22.2 / +6.2 ps (T21) | top met with the B0 constraints: `func` setup +3.5 / +193.6 ps and hold +14.9 / +1.0 ps at SS / FF, `shift` setup +66.5 / +322.1 ps and hold +18.1 / +1.2 ps (T22) |
 | power | none stated | partition 79.8 mW at TT on the workload (P16); top with its partitions 653.2 mW (T21) | partition 79.8 mW (P17); top 653.2 mW (T22) |
 
