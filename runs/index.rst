@@ -496,13 +496,13 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - r1_release_build.rst
    * - P20
      - pcs_partition
-     - lane FIFO drain RTL from an empty folder; detailed routing 0 violations, clock pins 45.3 ps at SS; first ECO stopped on DRT-1231, second running (figures at global routing)
-     - -1.2
+     - final, sign-off FAIL (setup -2.5 ps on cfg_mode[7], two pins at 140 ps slew, port skew 46.4 ps, record); clock pins 45.3 ps at SS; first ECO stopped on DRT-1231, second ECO 0 violations
+     - -2.5
      - -0.0
-     - +6.0
+     - +4.2
      - 0
      - 0
-     - 11,918
+     - 11,918 (global routing)
      - 149.0 x 166.6
      - p20_t23_drain_orphan_clock_ss.rst
    * - T23

@@ -42,7 +42,42 @@ The first attempt at the routed ECO stopped inside the router after about 25 min
 The ECO had placed 257 new or resized cells (222 hold buffers, 24 slew buffers, 11 resized) in the
 legalization that moves only those cells, and one of them was placed against the flip-flop. The
 partition's ECO now keeps a site clear on each side of every new or resized cell in that
-legalization (``flow/eco.tcl``). The second attempt was still running at this record.
+legalization (``flow/eco.tcl``). The second attempt took 3,590 s and ended with
+``eco: 0 routing violations left``. Finishing reports core_clk setup -5.5 ps at SS on one endpoint
+and hold +17.6 ps at SS, 176,557 cells with fill; sign-off's hold slack at FF is +4.2 ps.
+
+Sign-off of P20 (``make signoff-partition``, seven threads, 1,332 s)::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst place17993/A 0.1403 ns (at most 0.11),
+              hold27236/Y 0.14 ns (at most 0.11)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.002514 ns (at least 0), cfg_mode[7] to
+              g_slice[3].u_slice.lane_owner[45]/D; 1 of 29763 endpoints miss
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.04638 ns (at most 0.044444),
+              g_slice[2].u_slice.u_merge.g_state[2].partial[27]/CLK at 0.2735, mean 0.3198
+    FAIL  record       32 of 33 items passed
+            fail excepted_endpoints: 1464, recorded as 1400 (within 0.02)
+    SIGNOFF FAIL pcs_partition (not signed off): 25 passed; failed: slack, clocks, electrical, record
+
+Every other check passed, DRC, LVS, equivalence, IR drop, gate-level simulation, bench, coverage
+and mutants among them. The clock pin check at SS on sign-off's own SS extraction passes
+(``make check-clock-slew-partition``: 14,815 pins, worst 45.3 ps). The four misses are open:
+
+- The setup miss is the ``cfg_mode[7]`` input path that the specification names as the tightest,
+  2.5 ps short after the ECO's routing moved its wires.
+- The slew miss is one hold buffer's net, driven by ``hold27236``, at 140 ps. The ECO's site of
+  clearance beside each new cell may have placed it further from its load; that was not checked.
+- The port skew miss is one merge register 46.4 ps ahead of the mean of the port registers, 2.0 ps
+  over the limit. The tree stage and its settings are those of P16, whose port skew passed, so the
+  new placement moved it.
+- The record miss is 64 more excepted endpoints than P16's, which come with the RTL change (the
+  drain's two ``sync_cell`` crossings per lane); the breakdown was not read. ``runs/signoff.csv``
+  keeps P16's figures until the new layout is signed off.
+
+A routed fix for the first three (threshold swaps for setup, a driver for the slow net, a delay at
+the early register's leaf) is the next step, ahead of the partition's B0 ECO.
 
 Top, run T23
 ------------
@@ -103,8 +138,9 @@ was running at this record.
 Not run yet
 -----------
 
-The partition's ECO, finishing and final views, the top's ECOs and last stages, both B0 ECOs, the
-sign-off of every level and the project's checks on the new layout. The figures in the README's
+The routed fix of the partition's four sign-off misses, the top's first ECO (running at this
+record, about three hours) and its later stages, both B0 ECOs, the top's sign-off and the
+project's checks on the new layout. The figures in the README's
 table still come from runs P16, P17, T21 and T22 on the previous RTL.
 
 .. image:: img/dispur_pcs_t23_route.png
