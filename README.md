@@ -19,10 +19,13 @@ and power grid frozen, and at most 4% of each level's instances added or resized
 **Status: not signed off, no release, new layout in progress.** The RTL now drains a lane whose
 port goes inactive and keeps a raised AHB request through an AHB reset, and clock pins are judged
 at 60 ps at SS (specification, sections Lane FIFO, Register block and Clock distribution). Both
-levels are being laid out again on this RTL: the partition (run P20) is routed with 0 violations
-and in its routed ECO, and the top (run T23) is routed with 0 violations and in its first ECO
-(`runs/p20_t23_drain_orphan_clock_ss.rst`). No level of the new layout has been signed off, B0 has
-not been built on it, and `make handoff` has not been run on it. The table below gives the
+levels are being laid out again on this RTL (`runs/p20_t23_drain_orphan_clock_ss.rst`). The
+partition (run P20) reached its GDS and ends **SIGNOFF FAIL**: setup 2.5 ps short on one
+`cfg_mode[7]` path at SS, one net at 140 ps of slew, one register 2.0 ps over the port skew limit,
+and the sign-off record, which still holds P16's exception count; 25 checks pass, DRC, LVS, IR drop
+and gate-level simulation among them. The top (run T23) is routed with 0 violations and in its
+first ECO. B0 has not been built on the new layout, the top has not been signed off on it, and
+`make handoff` has not been run on it. The table below gives the
 sign-off figures of the previous layout (runs P16, P17, T21 and T22), which was signed off on the
 RTL before these changes and no longer matches it; only the rows that name P20 or T23 are of the
 new layout. On the previous layout the partition ended SIGNOFF PASS in A0 and B0, and the top
