@@ -40,7 +40,7 @@ RTL. RTL freeze starts from commit 254df35 (specification, section RTL freeze).
 | SerDes word clock | 805.66 MHz | partition +493.9 ps at SS (P16); top +142.8 ps (T21, finishing report on the extracted wires) | partition +493.9 ps (P17); top +142.8 ps (T22, finishing report) |
 | AHB clock | 500 MHz | top +362.3 ps at SS (T21, finishing report) | top +362.4 ps (T22, finishing report) |
 | hold at FF | met; B0 with 10 ps of hold uncertainty | partition +3.2 ps (P16, PASS); top +4.6 ps in `func`, +4.0 ps in `shift` (T21) | partition +0.95 ps with 10 ps of uncertainty (P17, PASS); top +2.1 ps in both modes with 10 ps (T22) |
-| max transition | 110 ps signal (B0 85 ps), 60 ps clock | signal met (P16, T21); clock pins at SS by `scripts/clock_slew.tcl`: partition 45.3 ps (P20 final, on sign-off's SS extraction), top 58.9 ps (T23 after detailed routing, before its ECOs, on the flow's extraction) | signal met at 85 ps, worst 83.5 ps at SS (P17), 82.9 ps (T22); clock pins not yet judged at SS on B0 |
+| max transition | 110 ps signal (B0 85 ps), 60 ps clock | signal met on the previous layout (P16, T21), **two pins at 140 ps on P20**; clock pins at SS by `scripts/clock_slew.tcl`: partition 45.3 ps (P20 final, on sign-off's SS extraction), top 58.9 ps (T23 after detailed routing, before its ECOs, on the flow's extraction) | signal met at 85 ps, worst 83.5 ps at SS (P17), 82.9 ps (T22); clock pins not yet judged at SS on B0 |
 | I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget (P16); top port skew 55.2 ps, passes (T21) | partition as A0 (P17); top port skew 55.1 ps, passes (T22) |
 | size | about 28,000 cells per partition, 14,000 of top logic, 238,000 per edge | partition 63,535 cells after synthesis (P11), 79,837 after routing (P16); top 13,935 after synthesis (T10), 31,185 after routing (T21); whole edge 522,215 after synthesis, 669,881 after routing | partition 79,837 (P17, swaps only); top 31,190 (T22); whole edge 669,886 |
 | outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um, 6.80:1 (T21); partitions 149.0 x 166.6 um, 57.40% (P16) | frozen, unchanged (T22's frozen check) |
