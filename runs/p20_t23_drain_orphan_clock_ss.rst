@@ -67,8 +67,9 @@ and mutants among them. The clock pin check at SS on sign-off's own SS extractio
 
 - The setup miss is the ``cfg_mode[7]`` input path that the specification names as the tightest,
   2.5 ps short after the ECO's routing moved its wires.
-- The slew miss is one hold buffer's net, driven by ``hold27236``, at 140 ps. The ECO's site of
-  clearance beside each new cell may have placed it further from its load; that was not checked.
+- The slew miss is one hold buffer's net: ``hold27236`` (HB4xp67, RVT) at (81.4, 155.0) um drives
+  only ``place17993`` (BUFx2) at (102.3, 144.5) um, 31 um away, at 140 ps. Whether the ECO's
+  clearance beside new cells moved it there was not checked.
 - The port skew miss is one merge register 46.4 ps ahead of the mean of the port registers, 2.0 ps
   over the limit. The tree stage and its settings are those of P16, whose port skew passed, so the
   new placement moved it.
