@@ -40,6 +40,10 @@ proc with_vt {master_name vt} {
 # Every input pin on a net of the clock network (the tree's nets, the clock gates' outputs and
 # the nets that the tree builder left as they were), with its transition in ps.
 proc clock_pins {} {
+    # CLOCK_SLEW_SCOPE=sinks: the registers' and macros' clock pins only
+    if {[info exists ::env(CLOCK_SLEW_SCOPE)] && $::env(CLOCK_SLEW_SCOPE) eq "sinks"} {
+        return [all_registers -clock_pins]
+    }
     set pins {}
     foreach net [get_nets -hierarchical *] {
         set db_net [sta::sta_to_db_net $net]
@@ -103,6 +107,131 @@ foreach entry [over $pins $target] {
             if {$slew <= $target} break
         }
     }
+}
+
+# Port registers' clock arrival. Sign-off holds the registers on a port's path within 5% of the
+# period of their mean arrival, at each corner; SS spreads them most (run P20: the last register
+# of a scan chain, g_slice[2].u_slice.u_merge.g_state[2].partial[27], 46.4 ps before the mean at
+# SS, 35.4 at TT and 29.0 at FF). A register further than the target from the mean at SS has its
+# clock driver moved to a slower threshold where it is early, or a faster one where it is late,
+# while every other register on that driver stays within the target and its clock pins within
+# the transition target.
+set skew_fraction [expr {[info exists ::env(PORT_SKEW_FRACTION)] ? $::env(PORT_SKEW_FRACTION) : 0.045}]
+set slower {SL L L R R R}
+# a clock pin's arrival, midway between its early and late arrivals at SS
+proc clock_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "clock slew eco: no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+# register instances on a port's timed paths: the endpoints of paths from a data input, and the
+# startpoints of paths to an output
+set port_cells [dict create]
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $end endpoint]
+    if {[get_cells -quiet -of_objects $pin] eq ""} continue
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    set pin [get_property $end startpoint]
+    if {[get_cells -quiet -of_objects $pin] eq ""} continue
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+}
+proc arrival_mean {clock_pins} {
+    set sum 0.0
+    foreach pin $clock_pins {
+        set sum [expr {$sum + [clock_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $clock_pins]}]
+}
+# each sink of a driver with its distance from the mean
+proc sink_distances {driver mean} {
+    set result {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+        lappend result [get_full_name $pin] [expr {abs([clock_arrival $pin] - $mean)}]
+    }
+    return $result
+}
+# A swap stands where the register comes nearer the mean and no other sink of the driver leaves
+# the window or goes further outside it, with every clock pin of the driver within the
+# transition target.
+proc swap_stands {driver pin mean window before} {
+    set after [sink_distances $driver $mean]
+    if {[dict get $after [get_full_name $pin]] >= [dict get $before [get_full_name $pin]]} {
+        return 0
+    }
+    dict for {name distance} $after {
+        if {$distance > max($window, [dict get $before $name])} {
+            return 0
+        }
+        if {[pin_slew [get_pins $name]] > $::target} {
+            return 0
+        }
+    }
+    return 1
+}
+foreach clock [all_clocks] {
+    set clock_name [get_full_name $clock]
+    set window [expr {$skew_fraction * [get_property $clock period]}]
+    set port_pins {}
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend port_pins $pin
+        }
+    }
+    if {[llength $port_pins] == 0} {
+        puts "clock slew eco: $clock_name has no port registers"
+        continue
+    }
+    set mean [arrival_mean $port_pins]
+    puts [format "clock slew eco: %s, %d port registers, mean arrival %.1f ps at SS, target %.1f ps" \
+        $clock_name [llength $port_pins] $mean $window]
+    foreach pin $port_pins {
+        set arrival [clock_arrival $pin]
+        if {abs($arrival - $mean) <= $window} continue
+        set order [expr {$arrival < $mean ? $slower : $faster}]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        set inst [get_cells -of_objects $driver]
+        set inst_name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        set vt [vt_of $master]
+        puts [format "  %s at %.1f ps, %.1f ps from the mean, on %s (%s)" [get_full_name $pin] $arrival \
+            [expr {$arrival - $mean}] $inst_name $master]
+        while {$vt ne "" && [set next [dict get $order $vt]] ne $vt} {
+            set to [with_vt $master $next]
+            if {[[ord::get_db] findMaster $to] eq "NULL"} break
+            set before [sink_distances $driver $mean]
+            if {![replace_cell $inst $to]} {
+                error "clock slew eco: $inst_name could not take $to"
+            }
+            if {![swap_stands $driver $pin $mean $window $before]} {
+                replace_cell $inst $master
+                puts "  $inst_name $master to $to does not stand"
+                break
+            }
+            set now [clock_arrival $pin]
+            puts [format "  %s %s to %s: %s %.1f to %.1f ps" $inst_name $master $to [get_full_name $pin] $arrival $now]
+            lappend swaps [list $inst_name $master $to]
+            set master $to
+            set vt $next
+            set arrival $now
+            if {abs($arrival - $mean) <= $window} break
+        }
+        if {abs($arrival - $mean) > $window} {
+            puts [format "  %s left at %.1f ps from the mean" [get_full_name $pin] [expr {$arrival - $mean}]]
+        }
+    }
+    set mean [arrival_mean $port_pins]
+    set spread 0.0
+    foreach pin $port_pins {
+        set spread [expr {max($spread, abs([clock_arrival $pin] - $mean))}]
+    }
+    puts [format "clock slew eco: %s port registers within %.1f ps of their mean at SS" $clock_name $spread]
 }
 
 set left [over $pins $target]

@@ -6,8 +6,8 @@ source $flow_dir/timing_report.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 
-# the last ECO's database: the partition has one ECO, the top two (FINISH_INPUT)
-read_db $result_dir/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_3_eco"}].odb
+# the last ECO's database (FINISH_INPUT)
+read_db $result_dir/$::env(FINISH_INPUT).odb
 
 # Filler in every free site, decaps first. Each gap takes fillers of its neighbours' Vt, so
 # every Vt in use has its own.

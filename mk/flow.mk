@@ -37,7 +37,7 @@ define run_stage
 	else tail -30 $(1); echo "  failed, see $(1)"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: FORCE kit eco-partition eco-top resize-top clock-top vt-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
+.PHONY: FORCE kit eco-partition resize-partition clock-partition vt-partition eco-top resize-top clock-top vt-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
 	early-partition check-floorplan-partition ci-flow synth-top place-top early-top check-floorplan-top
 
 # run-time copy of the kit's Liberty, uncompressed
@@ -135,10 +135,52 @@ $(PARTITION)/5_3_eco.odb: $(PARTITION)/eco.hash
 	$(call run_stage,$(PARTITION)/logs/5_3_eco.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/eco.tcl)
 eco-partition: $(PARTITION)/5_3_eco.odb
 
-$(PARTITION)/final.hash: FORCE $(PARTITION)/5_3_eco.odb
-	$(call content_hash,$(PARTITION)/5_3_eco.odb flow/finish.tcl flow/gds.py flow/layout_image.py $(PARTITION_LATE_COMMON))
+# partition: what the ECO left, on its extracted wires, as at the top. Drivers over the slew limit
+# are upsized and only their nets routed again (flow/resize_eco.tcl); then threshold swaps, which
+# move no wire: clock drivers for the registers' clock pins and the port registers' clock
+# arrival (flow/clock_slew_eco.tcl), and the hold and slew swaps (flow/vt_eco.tcl).
+$(PARTITION)/extract_eco.hash: FORCE $(PARTITION)/5_3_eco.odb
+	$(call content_hash,$(PARTITION)/5_3_eco.odb flow/extract.tcl flow/kit.tcl)
+$(PARTITION)/5_3_eco.spef: $(PARTITION)/extract_eco.hash
+	$(call run_stage,$(PARTITION)/logs/5_3_extract.log,env $(PARTITION_ENV) EXTRACT_DB=5_3_eco openroad -no_init -no_splash -exit flow/extract.tcl)
+
+$(PARTITION)/resize.hash: FORCE $(PARTITION)/5_3_eco.odb $(PARTITION)/5_3_eco.spef
+	$(call content_hash,$(PARTITION)/5_3_eco.odb $(PARTITION)/5_3_eco.spef flow/resize_eco.tcl flow/wire_search.tcl \
+	    flow/partition_routing.tcl $(PARTITION_LATE_COMMON))
+$(PARTITION)/5_4_resize.odb: $(PARTITION)/resize.hash
+	$(call run_stage,$(PARTITION)/logs/5_4_resize.log,env $(PARTITION_ENV) ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_resize \
+	    openroad -no_init -no_splash -exit flow/resize_eco.tcl)
+	@grep "^resize eco" $(PARTITION)/logs/5_4_resize.log
+resize-partition: $(PARTITION)/5_4_resize.odb
+
+$(PARTITION)/extract_resize.hash: FORCE $(PARTITION)/5_4_resize.odb
+	$(call content_hash,$(PARTITION)/5_4_resize.odb flow/extract.tcl flow/kit.tcl)
+$(PARTITION)/5_4_resize.spef: $(PARTITION)/extract_resize.hash
+	$(call run_stage,$(PARTITION)/logs/5_4_resize_extract.log,env $(PARTITION_ENV) EXTRACT_DB=5_4_resize openroad -no_init -no_splash -exit flow/extract.tcl)
+
+# The partition's clock stage judges the registers' and macros' clock pins, which the
+# specification holds to 60 ps at SS, and leaves the tree's own buffers as the tree stage built
+# them.
+$(PARTITION)/clock.hash: FORCE $(PARTITION)/5_4_resize.odb $(PARTITION)/5_4_resize.spef
+	$(call content_hash,$(PARTITION)/5_4_resize.odb $(PARTITION)/5_4_resize.spef flow/clock_slew_eco.tcl $(PARTITION_LATE_COMMON))
+$(PARTITION)/5_4_clock.odb: $(PARTITION)/clock.hash
+	$(call run_stage,$(PARTITION)/logs/5_4_clock.log,env $(PARTITION_ENV) ECO_INPUT=5_4_resize ECO_OUTPUT=5_4_clock \
+	    ECO_SPEF=5_4_resize CLOCK_SLEW_SCOPE=sinks openroad -no_init -no_splash -exit flow/clock_slew_eco.tcl)
+	@grep "^clock slew eco" $(PARTITION)/logs/5_4_clock.log
+clock-partition: $(PARTITION)/5_4_clock.odb
+
+$(PARTITION)/vt.hash: FORCE $(PARTITION)/5_4_clock.odb $(PARTITION)/5_4_resize.spef
+	$(call content_hash,$(PARTITION)/5_4_clock.odb $(PARTITION)/5_4_resize.spef flow/vt_eco.tcl $(PARTITION_LATE_COMMON))
+$(PARTITION)/5_5_vt.odb: $(PARTITION)/vt.hash
+	$(call run_stage,$(PARTITION)/logs/5_5_vt.log,env $(PARTITION_ENV) ECO_INPUT=5_4_clock ECO_OUTPUT=5_5_vt \
+	    ECO_SPEF=5_4_resize openroad -no_init -no_splash -exit flow/vt_eco.tcl)
+	@grep "^vt eco" $(PARTITION)/logs/5_5_vt.log
+vt-partition: $(PARTITION)/5_5_vt.odb
+
+$(PARTITION)/final.hash: FORCE $(PARTITION)/5_5_vt.odb
+	$(call content_hash,$(PARTITION)/5_5_vt.odb flow/finish.tcl flow/gds.py flow/layout_image.py $(PARTITION_LATE_COMMON))
 $(PARTITION)/6_final.odb: $(PARTITION)/final.hash
-	$(call run_stage,$(PARTITION)/logs/6_final.log,env $(PARTITION_ENV) openroad -no_init -no_splash -exit flow/finish.tcl)
+	$(call run_stage,$(PARTITION)/logs/6_final.log,env $(PARTITION_ENV) FINISH_INPUT=5_5_vt openroad -no_init -no_splash -exit flow/finish.tcl)
 	$(call run_stage,$(PARTITION)/logs/6_gds.log,klayout -b -r flow/gds.py -rd design=pcs_partition \
 	    -rd def_file=$(PARTITION)/6_final.def -rd gds_file=$(PARTITION)/6_final.gds -rd allow_empty='fakeregfile_.*' \
 	    -rd lefs="$(CELL_LEFS) $(REGFILE_LEF)" -rd layouts="$(CELL_GDS)")
