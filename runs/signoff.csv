@@ -80,19 +80,19 @@ pcs_partition,bench_offset_checked_blocks,2304
 pcs_partition,bench_peak_blocks_per_cycle,4
 pcs_partition,bench_read_side_serdes_cycles,2
 pcs_partition,bench_serdes_reset_lost_words,8
-pcs_partition,cell_area_um2,11896.8
+pcs_partition,cell_area_um2,11943.4
 pcs_partition,core_area_um2,24151.5
 pcs_partition,die_area_um2,24828.6
-pcs_partition,excepted_endpoints,1400
+pcs_partition,excepted_endpoints,1464
 pcs_partition,exceptions,16
-pcs_partition,hold_slack_ns,0.00323
+pcs_partition,hold_slack_ns,0.004994
 pcs_partition,max_delays_ns,1.33889
 pcs_partition,period_ns,0.888889
-pcs_partition,power_mw,79.7785
-pcs_partition,setup_slack_ns,0.003499
-pcs_partition,synth_cells,63527
-pcs_partition,timed_endpoints,59832
-pcs_partition,wire_length_um,406015
+pcs_partition,power_mw,79.9377
+pcs_partition,setup_slack_ns,0.022393
+pcs_partition,synth_cells,63732
+pcs_partition,timed_endpoints,60120
+pcs_partition,wire_length_um,405673
 pcs_partition_b0,b0_cells_changed,124
 pcs_partition_b0,bench_blocks_per_cycle,2.7776
 pcs_partition_b0,bench_cycles,6478

@@ -1,0 +1,112 @@
+P21 and T23: the partition's post-ECO stages, and the top's ECOs
+================================================================
+
+Run P21 is P20's routed ECO database (``5_3_eco.odb``) taken through the stages that the top
+already had after its ECOs, on seven threads beside the top's first ECO on eight:
+
+- ``5_3_eco.spef``: extraction of the ECO's database (23 s).
+- ``5_4_resize`` (``flow/resize_eco.tcl``): drivers of pins over 105 ps at SS are upsized, and
+  only their nets are routed again (2,634 s).
+- ``5_4_clock`` (``flow/clock_slew_eco.tcl``, register and macro clock pins only): threshold
+  swaps of clock drivers for clock pins over 55 ps at SS, and for port registers more than 4.5%
+  of the period from their mean arrival at SS (35 s).
+- ``5_5_vt`` (``flow/vt_eco.tcl``): threshold swaps for hold and slew (71 s).
+- finishing from ``5_5_vt`` (69 s, GDS 8 s) and the final views, one corner a session (44, 40 and
+  42 s).
+
+Cause of P20's misses
+---------------------
+
+On P20's final database with sign-off's SS extraction, the setup miss and the slew miss are one
+net. The path from ``cfg_mode[7]`` runs through ``hold27236``, an HB4xp67 at RVT 31 um from its only
+load::
+
+    cfg_mode[7] (in)                            2.8  551.9
+    wire11208/Y (BUFx6f_ASAP7_75t_L)           24.7  576.6
+    hold27236/Y (HB4xp67_ASAP7_75t_R)  slew 112.3  164.3  753.3
+    place17993/Y (BUFx2_ASAP7_75t_L)           58.4  815.6
+    ...
+    g_slice[3].u_slice.lane_owner[45]/D                 1155.9   slack -5.5
+
+The hold path through the same cell had 86.2 ps of slack at FF. Each candidate in place of
+``hold27236``, on the same database and extraction (flow's timer, SS and FF loaded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - place17993/A at SS
+     - setup through it
+     - hold through it at FF
+   * - HB4xp67 RVT (P20)
+     - 140.3 ps
+     - -5.5 ps
+     - 86.2 ps
+   * - HB4xp67 LVT
+     - 114.6 ps
+     - 37.4 ps
+     - 73.8 ps
+   * - HB4xp67 SLVT
+     - 99.1 ps
+     - 62.3 ps
+     - 65.9 ps
+   * - BUFx2 RVT
+     - 50.0 ps
+     - 115.2 ps
+     - 35.6 ps
+
+An HB4xp67 at any threshold stays over B0's 85 ps. The resize stage now offers a hold cell its
+faster thresholds and then buffers at its threshold, and takes the first that meets 80 ps while
+hold through the driver keeps 5 ps and setup 15 ps. It chose BUFx2 at RVT.
+
+The port skew miss is ``g_slice[2].u_slice.u_merge.g_state[2].partial[27]``, the last register of
+scan chain 2 and a port register through ``scan_out[2]``. It sits with seven other merge registers
+on one leaf (``clkbuf_3_6__f_...state_clock``, BUFx16f at LVT). The leaf at RVT brings its sinks
+7.3 ps later at SS, with their clock pins at 15.2 to 15.6 ps. The clock stage makes that swap.
+
+The resize stage's first attempt routed only the ten touched nets and stopped after the router's
+first iteration, with 1,257 spacing violations on M1 and M2 that did not fall (it was stopped). The
+partition's first ECO routes the clock nets with a non-default rule again whenever it routes
+anything (run P9), for the same reason, and the resize stage now does too: 447 nets, 0 violations
+after the fourth iteration.
+
+Stage results::
+
+    resize eco: 1 drivers of pins over 105.0 ps of slew at SS
+      hold27236 HB4xp67_ASAP7_75t_R to BUFx2_ASAP7_75t_R: 140.3 to 50.0 ps
+    clock slew eco: core_clk, 942 port registers, mean arrival 327.9 ps at SS, target 40.0 ps
+      clkbuf_3_6__f_g_slice[2].u_slice.u_merge.g_state[2].state_clock BUFx16f_ASAP7_75t_L to
+      BUFx16f_ASAP7_75t_R: g_slice[2].u_slice.u_merge.g_state[2].partial[27]/CLK 273.5 to 280.8 ps
+    vt eco func: 11 of 13 hold endpoints at or over 5.0 ps, deficit 0.0 ps
+    core_clk     setup WNS      20.3 ps  (finishing report, SS)
+    core_clk     hold  WNS      17.7 ps  (SS)
+
+The clock stage's own estimate of the port registers' spread (47.2 ps after the swap) is larger
+than sign-off's: its set of port registers and its mean differ (942 registers and 327.9 ps against
+sign-off's 941 and 319.8 ps), and it reports the register as still over its 40 ps target.
+Sign-off's figure is the one that counts.
+
+Sign-off of P21
+---------------
+
+``signoff run signoff/pcs_partition.toml -j 7 --record`` (about 1,200 s)::
+
+    PASS  electrical   13 of 13 items passed   (slew at SS worst hold22308/A 91.4 ps)
+    PASS  slack        42 of 42 items passed   (setup +22.4 ps at SS, hold +5.0 ps at FF)
+    PASS  clocks       16 of 16 items passed   (port skew 39.1 ps, at most 44.4; partial[27] at
+                                                280.7 ps, mean 319.8 ps)
+    PASS  drc, lvs, equiv, ir (0.50% VDD), gatesim, bench, coverage, mutants
+    SIGNOFF PASS pcs_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+      faults, record
+
+The run wrote its 31 figures to ``runs/signoff.csv``, which had held P16's. The exception count
+(1,464 excepted endpoints against P16's 1,400) comes with the drain's two crossings per lane.
+
+Own checks on P21: ``make check-clock-slew-partition`` passes (14,815 clock pins, worst 45.3 ps at
+SS at ``g_slice[3].u_slice.u_residue.g_read[1].u_ram.u_macro/wclk``, on sign-off's SS
+extraction); ``make check-metrics-partition`` passes (SLVT 1.19%, hold cells 4.64% of cell area,
+utilization 57.59%) and forecasts B0 at 3 hold endpoints under 5 ps at FF and 2 nets over 85 ps at
+SS.
+
+.. image:: img/pcs_partition_p21_final.png
+   :alt: pcs_partition after P21's finishing
