@@ -1159,12 +1159,19 @@ kept the moved pin's old access in its own state and reported the violation wher
 database had no shape of that net (run T19), so the next stage or sign-off's deck judges the result
 from the database.
 
-A pin that the second ECO's routing leaves over 105 ps of slew at SS gets a stronger driver in a
-resize stage (``5_4_resize``, ``flow/resize_eco.tcl``). The driver takes the weakest master of its
-function and threshold that brings its loads to 80 ps on the extracted wires, and only the resized
-cell moves in legalization. Its two nets, the nets with an M1 or M2 wire within 0.2 um of it, and
-the scan-enable net of ``bus_request_address[15]`` are routed again, from an incremental global
-route. The router finds no access point on that register's SE pin of the routed top unless its net
+Both levels end with the same three stages on the extraction of their last routed ECO (the
+partition's only ECO, the top's second). A pin left over 105 ps of slew at SS gets a stronger
+driver in a resize stage (``5_4_resize``, ``flow/resize_eco.tcl``). The driver takes the weakest
+master of its function and threshold that brings its loads to 80 ps on the extracted wires, among
+those that keep the hold slack through it at 5 ps and its setup slack at 15 ps (or at what it was).
+A hold cell (HB*) has no stronger drive of its own: it takes its own cell at faster thresholds,
+then BUFx2 to BUFx4 at its threshold. In run P20 an HB4xp67 at RVT 31 um from its only load gave
+140 ps and the partition's only setup miss; at SLVT it still gave 99 ps, and a BUFx2 gave 50 ps
+with 35.6 ps of hold left. Only the resized cell moves in legalization, in the partition with a
+site clear on each side as in its ECO. Its two nets, the nets with an M1 or M2 wire within 0.2 um
+of it, the clock nets with a non-default rule (as in the partition's ECO: without them the
+partition's router held 1,257 spacing violations on M1 and M2) and, at the top, the scan-enable
+net of ``bus_request_address[15]`` are routed again, from an incremental global route. The router finds no access point on that register's SE pin of the routed top unless its net
 is routed with the others (DRT-1231 in run T13's second ECO and in this stage's first attempt of
 run T16), although neither the cell nor its neighbours changed. A threshold swap alone did not
 reach the limit: run T15's driver of ``place15108/A``, a BUFx2 at the end of an 82 um wire, came to
@@ -1190,11 +1197,22 @@ placement parasitics, so the stage reads the extraction (on the top's clock-tree
 and its reversal moved a leaf's clock arrival by 3 ps under the placement estimate and by none
 with the same estimate read back from a SPEF file).
 
-Ahead of the threshold stage, the top's clock slew stage (``5_4_clock``, ``flow/clock_slew_eco.tcl``)
+Ahead of the threshold stage, the clock slew stage (``5_4_clock``, ``flow/clock_slew_eco.tcl``)
 times the design at SS on the resize stage's extraction, and moves the driver of each clock pin over
-55 ps to a faster threshold of the same cell. The threshold stage then reads the same extraction and
-sees the earlier clock in its hold repair. The stage changes no cell's footprint and no cluster, so a
-pin that a faster threshold cannot bring under 55 ps is reported and left to the clock slew check.
+55 ps to a faster threshold of the same cell: at the top every pin of a clock net, in the partition
+the registers' and macros' clock pins, which the 60 ps limit covers, so that the partition's tree
+keeps its buffers as the tree stage built them. The same stage holds the port registers (endpoints
+of timed paths from a data input, startpoints of timed paths to an output) within 4.5% of the
+period of their mean clock arrival at SS, midway between early and late, against sign-off's 5% at
+every corner; SS spreads them most. A register outside moves its clock driver one threshold slower
+where it is early, or faster where it is late, where no other sink of that driver leaves the window
+or its transition target. In run P20 the last register of scan chain 2, a port register through
+``scan_out[2]``, stood 46.4 ps before sign-off's mean; its leaf at RVT brought it 7.3 ps later, and
+run P21's sign-off read 39.1 ps. The stage's own set of port registers and mean differ slightly from
+sign-off's (942 registers at 327.9 ps against 941 at 319.8 ps), so its figure is only a guide. The
+threshold stage then reads the same extraction and sees the changed clock in its hold repair. The
+stage changes no cell's footprint and no cluster, so a pin that a threshold cannot bring within its
+target is reported and left to the clock slew check and sign-off.
 
 Sizes and margins
 =================
@@ -1556,8 +1574,10 @@ and 1% moved), and the A0 run record states the forecast of each level.
 The B0 ECO of each level starts from the final A0 database and its extraction, read with the B0
 constraints. It first swaps the threshold voltage of cells, to a faster flavour for the drivers of
 nets over 83 ps at SS and to a slower one on paths under 1 ps of hold slack at FF, keeping setup
-at SS at the A0 figure. A swap keeps each cell's footprint and pins, so no wire moves and the A0
-extraction stays valid. At the top a stronger driver is tried where a swap is not enough. Only
+at SS at the A0 figure. A hold swap also weakens the cell's drive, so it stands only where the
+worst transition on the cell's output net stays at 83 ps or under what it was: in run P22's first
+attempt a flip-flop taken to RVT for hold drove its five loads at 90.9 ps at SS in sign-off. A swap
+keeps each cell's footprint and pins, so no wire moves and the A0 extraction stays valid. At the top a stronger driver is tried where a swap is not enough. Only
 endpoints that swaps can't mend get hold cells, and then only the
 nets that the ECO touches are routed again. The clock tree's cells, the clock gates, the ties and
 the macros keep their masters. In the partition (run P14) swaps alone mended the eight slow nets and

@@ -91,6 +91,11 @@ proc b0_report {label} {
 
 # threshold variants: ASAP7 names end in _ASAP7_75t_SL, _L or _R
 set ::b0_slower {SL L L R R R}
+# A hold swap to a slower threshold also weakens the cell's drive: it stands only where the
+# worst transition on the cell's output net stays at or under this, or under what it was (run
+# P22's first attempt: g_slice[0].u_slice.lane_owner[32] at RVT gave 90.9 ps at SS on its five
+# loads in sign-off, against B0's 85 ps).
+set ::b0_hold_slew_limit 83.0
 set ::b0_faster {R L L SL SL SL}
 proc b0_vt {master_name} {
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> vt]} {
@@ -271,11 +276,13 @@ proc b0_mend_hold_by_swaps {label target guard setup_floor} {
                 if {![b0_master_exists $candidate]} break
                 if {[b0_pin_slack $out_pin max] < $guard + 5.0} break
                 set worst_before [b0_worst min]
+                set slew_before [b0_net_slew $out_pin]
                 b0_swap $inst $candidate "hold $label $endpoint"
                 set new_slack [b0_endpoint_hold $endpoint]
                 set new_deficit [b0_hold_deficit $target]
                 if {$new_slack <= $slack || $new_deficit > $deficit - 0.05 || [b0_worst min] < min($worst_before, 0.0) - 0.05
-                        || [b0_worst max] < $setup_floor || [b0_pin_slack $out_pin max] < $guard} {
+                        || [b0_worst max] < $setup_floor || [b0_pin_slack $out_pin max] < $guard
+                        || [b0_net_slew $out_pin] > max($::b0_hold_slew_limit, $slew_before)} {
                     b0_unswap
                     break
                 }

@@ -8,7 +8,7 @@ B0_A0_PARTITION ?= $(PARTITION)
 B0_A0_TOP ?= $(TOP)
 B0_PARTITION_SDC := constraints/pcs_partition.b0.func.sdc
 B0_TOP_SDC := constraints/dispur_pcs.b0.func.sdc
-B0_PARTITION_FORECAST := 28 changes, 28 hold endpoints under 5 ps at FF (run P13)
+B0_PARTITION_FORECAST := 5 changes, 3 hold endpoints under 5 ps at FF and 2 nets over 85 ps at SS (run P21)
 B0_TOP_FORECAST := 38 changes, 0 hold endpoints under 5 ps at FF and 38 nets over 85 ps at SS (run T19)
 
 B0_PARTITION_ENV = $(FLOW_ENV) LEVEL=partition RESULT_DIR=$(B0_PARTITION) REPORT_DIR=$(B0_PARTITION)/reports \

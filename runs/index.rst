@@ -516,6 +516,28 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - 4,291
      - 1,223.9 x 180.1
      - p20_t23_drain_orphan_clock_ss.rst
+   * - P21
+     - pcs_partition
+     - P20's ECO database through the resize, clock and threshold stages; sign-off PASS
+     - +22.4
+     - 0.0
+     - +5.0
+     - 0 (P20)
+     - 0
+     - 11,943
+     - 149.0 x 166.6
+     - p21_t23_post_eco.rst
+   * - P22
+     - pcs_partition
+     - B0 ECO of P21 (85 threshold swaps, nothing moved); sign-off PASS on the B0 limits
+     - +22.7
+     - 0.0
+     - +0.5
+     - 0 (P20)
+     - 0
+     - 11,943
+     - 149.0 x 166.6
+     - p21_t23_post_eco.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and

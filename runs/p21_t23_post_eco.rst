@@ -110,3 +110,38 @@ SS.
 
 .. image:: img/pcs_partition_p21_final.png
    :alt: pcs_partition after P21's finishing
+
+Partition B0, run P22
+---------------------
+
+``make b0-partition`` on P21's final database (the B0 ECO ``eco/pcs_partition_b0.tcl``, B0
+constraints: 85 ps of signal transition, 10 ps of hold uncertainty). The ECO swapped thresholds
+only::
+
+    b0 eco A0 database: setup 22.2 ps, hold -0.1 ps, 3 hold endpoints under 0, 5 signal pins over 85 ps
+    b0 eco: 9 drivers of signal pins over 83.0 ps at SS
+    b0 eco func: 82 hold endpoints under 1.0 ps, deficit 29.5 ps
+    b0 eco after threshold swaps: setup 22.2 ps, hold 0.5 ps, 0 hold endpoints under 0, 0 signal pins over 85 ps
+    b0 changes: added, resized and swapped 85 of 80106 cells, 0.11%, cap 4% (3204)
+    b0 changes: moved 0, 0.00%, cap 2% (1602)
+
+The first attempt's sign-off failed slew at SS on one net: a hold swap had taken
+``g_slice[0].u_slice.lane_owner[32]`` from LVT to RVT, and its QN drove five loads at 90.9 ps
+against 85. A hold swap now stands only where the worst transition on the cell's output net stays
+at 83 ps or under what it was (``flow/b0_repair.tcl``); the second attempt made 85 swaps where the
+first made 86. The same sign-off also failed ``crossings``: the B0 configuration lacked the drain
+toggle and its answer, which the A0 configuration lists since the drain RTL; both now list them.
+
+Sign-off of P22 (``signoff run signoff/pcs_partition_b0.toml -j 7 --record``, about 1,530 s)::
+
+    PASS  electrical   13 of 13 items passed   (slew at SS worst _105873_/A1 82.97 ps, at most 85)
+    PASS  slack        42 of 42 items passed   (setup +22.7 ps at SS; hold +0.52 ps at FF with
+                                                10 ps of uncertainty, cfg_lane_map[13] to
+                                                g_slice[0].u_slice.lane_owner[32]/D)
+    PASS  frozen       4 of 4 items passed     (clock tree, pins, pin order, outline: 0 changes)
+    PASS  goals        5 of 5 items passed     (85 cells changed, 0 moved)
+    SIGNOFF PASS pcs_partition_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks: ``make b0-check-clock-slew-partition`` passes (worst clock pin 45.3 ps at SS, as in
+A0, since the tree is frozen); ``make b0-check-metrics-partition`` passes (SLVT 1.19%, hold cells
+4.64%) with no hold endpoint under 0 and no net over 85 ps left.

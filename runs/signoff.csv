@@ -93,7 +93,7 @@ pcs_partition,setup_slack_ns,0.022393
 pcs_partition,synth_cells,63732
 pcs_partition,timed_endpoints,60120
 pcs_partition,wire_length_um,405673
-pcs_partition_b0,b0_cells_changed,124
+pcs_partition_b0,b0_cells_changed,85
 pcs_partition_b0,bench_blocks_per_cycle,2.7776
 pcs_partition_b0,bench_cycles,6478
 pcs_partition_b0,bench_group_wait_100g_cycles,9
@@ -112,16 +112,16 @@ pcs_partition_b0,bench_offset_checked_blocks,2304
 pcs_partition_b0,bench_peak_blocks_per_cycle,4
 pcs_partition_b0,bench_read_side_serdes_cycles,2
 pcs_partition_b0,bench_serdes_reset_lost_words,8
-pcs_partition_b0,cell_area_um2,11896.8
+pcs_partition_b0,cell_area_um2,11943.4
 pcs_partition_b0,core_area_um2,24151.5
 pcs_partition_b0,die_area_um2,24828.6
-pcs_partition_b0,excepted_endpoints,1400
+pcs_partition_b0,excepted_endpoints,1464
 pcs_partition_b0,exceptions,16
-pcs_partition_b0,hold_slack_ns,0.000951
+pcs_partition_b0,hold_slack_ns,0.000522
 pcs_partition_b0,max_delays_ns,1.33889
 pcs_partition_b0,period_ns,0.888889
-pcs_partition_b0,power_mw,79.777
-pcs_partition_b0,setup_slack_ns,0.003504
-pcs_partition_b0,synth_cells,63527
-pcs_partition_b0,timed_endpoints,59832
-pcs_partition_b0,wire_length_um,406015
+pcs_partition_b0,power_mw,79.9368
+pcs_partition_b0,setup_slack_ns,0.022667
+pcs_partition_b0,synth_cells,63732
+pcs_partition_b0,timed_endpoints,60120
+pcs_partition_b0,wire_length_um,405673

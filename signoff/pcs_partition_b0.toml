@@ -105,8 +105,8 @@ reason = "test_mode hands each reset to the tester through the synchronizer bypa
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.u_fifo.u_write_pointer_sync.data_in", "*.u_fifo.read_gray", "*.u_fifo.write_request", "*.u_fifo.write_acknowledge", "*.u_fifo.read_request", "*.u_fifo.read_acknowledge", "*.u_fifo.u_underflow_sync.data_in"]
-reason = "lane FIFO Gray pointers, the reset handshake between its two sides, and the underflow toggle, each through sync_cell; the final netlist names the write pointer's and the underflow toggle's registers after the synchronizer input that they drive"
+from = ["*.u_fifo.u_write_pointer_sync.data_in", "*.u_fifo.read_gray", "*.u_fifo.write_request", "*.u_fifo.write_acknowledge", "*.u_fifo.read_request", "*.u_fifo.read_acknowledge", "*.u_fifo.u_underflow_sync.data_in", "*.u_fifo.drain_toggle", "*.u_fifo.drain_done"]
+reason = "lane FIFO Gray pointers, the reset handshake between its two sides, the underflow toggle and the drain toggle and its answer, each through sync_cell; the final netlist names the write pointer's and the underflow toggle's registers after the synchronizer input that they drive"
 
 [[crossing]]
 scheme = "qualified"
