@@ -14,7 +14,8 @@ set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_
 set hold_target [expr {[info exists ::env(VT_HOLD_TARGET_PS)] ? $::env(VT_HOLD_TARGET_PS) : 5.0}]
 set setup_guard [expr {[info exists ::env(VT_SETUP_GUARD_PS)] ? $::env(VT_SETUP_GUARD_PS) : 15.0}]
 set slew_limit [expr {[info exists ::env(VT_SLEW_LIMIT_PS)] ? $::env(VT_SLEW_LIMIT_PS) : 105.0}]
-puts "vt eco: $eco_input to $eco_output, hold target $hold_target ps, setup guard $setup_guard ps, slew limit $slew_limit ps"
+set setup_target [expr {[info exists ::env(VT_SETUP_TARGET_PS)] ? $::env(VT_SETUP_TARGET_PS) : 3.0}]
+puts "vt eco: $eco_input to $eco_output, setup target $setup_target ps, hold target $hold_target ps, setup guard $setup_guard ps, slew limit $slew_limit ps"
 
 read_db $result_dir/$eco_input.odb
 read_repair_corners
@@ -166,6 +167,87 @@ proc mend_hold {mode} {
     puts [format "vt eco %s: %d of %d hold endpoints at or over %.1f ps, deficit %.1f ps" $mode $mended [llength $endpoints] $hold_target $deficit]
 }
 
+# Setup: the cells of each endpoint's worst path under the target go to a faster threshold,
+# launch register included, where the endpoint gains, hold through the cell and at its own inputs
+# keeps its target (or what it had), and the design's worst hold does not fall under zero. The
+# routed top's second ECO ended its setup repair at -4.4 ps at SS, on u_part1/ing_port[2] from a
+# retiming register at LVT, and no later stage repaired setup.
+proc cell_hold_floor {inst} {
+    set worst 1e6
+    foreach pin [get_pins -of_objects $inst] {
+        set worst [expr {min($worst, [pin_slack $pin min])}]
+    }
+    return $worst
+}
+proc endpoint_setup {pin} {
+    set ends [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1]
+    if {[llength $ends] == 0} {
+        return 1e6
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+proc mend_setup {} {
+    global setup_target hold_target faster
+    set ends [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 500 -endpoint_path_count 1]
+    set endpoints {}
+    foreach end $ends {
+        set pin [get_property $end endpoint]
+        # output ports keep their budgets; a partition's input pin is an endpoint like a register's
+        if {[llength [get_cells -quiet -of_objects $pin]] == 0} continue
+        lappend endpoints [get_full_name $pin]
+    }
+    puts [format "vt eco setup: %d endpoints under %.1f ps, worst %.1f ps" [llength $endpoints] $setup_target [worst_slack max]]
+    set mended 0
+    foreach endpoint $endpoints {
+        set slack [endpoint_setup $endpoint]
+        if {$slack >= $setup_target} {
+            incr mended
+            continue
+        }
+        set path_end [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -group_path_count 1] 0]
+        set cells {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [get_cells -quiet -of_objects $pin]
+            if {[llength $inst] == 0} continue
+            lappend cells $inst
+        }
+        puts [format "  %s: %.1f ps, %d cells on its path" $endpoint $slack [llength $cells]]
+        foreach inst $cells {
+            set inst_name [get_full_name $inst]
+            set master [master_of $inst]
+            set vt [vt_of $master]
+            if {$vt eq "" || [string match ICG* $master] || [string match "clkbuf*" $inst_name] || [string match "clkload*" $inst_name]} continue
+            while {[set next [dict get $faster $vt]] ne $vt} {
+                set target [with_vt $master $next]
+                if {[[ord::get_db] findMaster $target] eq "NULL"} break
+                set hold_before [cell_hold_floor $inst]
+                set worst_hold [worst_slack min]
+                swap_cell $inst $target "setup $endpoint"
+                set new_slack [endpoint_setup $endpoint]
+                if {$new_slack <= $slack + 0.1 || [cell_hold_floor $inst] < min($hold_before, $hold_target)
+                        || [worst_slack min] < min($worst_hold, 0.0)} {
+                    unswap_last
+                    break
+                }
+                puts [format "    %s %s to %s: %.1f to %.1f ps" $inst_name $master $target $slack $new_slack]
+                set slack $new_slack
+                set master $target
+                set vt $next
+                if {$slack >= $setup_target} break
+            }
+            if {$slack >= $setup_target} break
+        }
+        if {$slack >= $setup_target} {
+            incr mended
+        } else {
+            puts [format "  %s left at %.1f ps" $endpoint $slack]
+        }
+    }
+    puts [format "vt eco setup: %d of %d endpoints at or over %.1f ps, worst %.1f ps" $mended [llength $endpoints] $setup_target [worst_slack max]]
+}
+
 # slew: drivers of pins over the limit to a faster threshold
 proc mend_slew {} {
     global slew_limit hold_target faster
@@ -207,13 +289,14 @@ proc mend_slew {} {
 puts "vt eco: functional mode"
 # No swap may take the design's worst setup slack under the guard, or under what it was before
 # where it was already under it.
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+mend_setup
 set setup_start [worst_slack max]
 proc setup_floor {} {
     global setup_start setup_guard
     return [expr {min($setup_guard, $setup_start - 0.05)}]
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 mend_slew
 mend_hold func
 
