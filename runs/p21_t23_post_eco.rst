@@ -145,3 +145,38 @@ Sign-off of P22 (``signoff run signoff/pcs_partition_b0.toml -j 7 --record``, ab
 Own checks: ``make b0-check-clock-slew-partition`` passes (worst clock pin 45.3 ps at SS, as in
 A0, since the tree is frozen); ``make b0-check-metrics-partition`` passes (SLVT 1.19%, hold cells
 4.64%) with no hold endpoint under 0 and no net over 85 ps left.
+
+Top, run T23: the ECOs
+----------------------
+
+The first ECO ran on T23's routed database and its extraction, with the partition's global-route
+views, on eight threads: 11,202 s. Its repairs at SS and FF (387 buffers and 102 resized cells
+for slew, 63 cells resized for setup, 214 hold buffers; the shift pass added nothing) left setup at
+-9.1 ps on ``u_part0/ing_port[2]`` and hold at +6.1 ps. It then routed every net again (30,746
+wires removed, 755 new or resized cells); the router held 4 violations from its 44th iteration, and
+the mending round (4 cells moved 2 um, 423 nets routed again) ended with 5.
+
+The second ECO (``5_4_eco``) reads the first one's extraction and the partition's final views
+(P21). Its repairs resized 72 cells for setup and added 19 hold buffers in shift, and left setup at
+-4.4 ps at SS and hold at +6.3 ps. Timed alone at SS on the first ECO's extraction (its
+constraints read after the wires, as sign-off reads them), the endpoints under 0 are::
+
+    u_part1/ing_port[2]        -4.4 ps   g_column[1].u_retime.slot_port[2] (SDFHx1, LVT)
+                                         -> INVx1 (SLVT) -> BUFx3 (SLVT) -> u_part1/ing_port[2]
+    u_part0/ing_port[2]        -3.8 ps
+    bus_response_data[129]/D   -1.5 ps
+    u_part1/cfg_mode[0]        -0.5 ps
+
+No stage after the second ECO repaired setup, so these would reach sign-off. The threshold stage
+(``flow/vt_eco.tcl``) now first takes the cells of each path under 3 ps to a faster threshold,
+launch register included, where the endpoint gains and hold through the cell and at its inputs
+keeps 5 ps (or what it had). On P21 it found no endpoint under 3 ps and rebuilt the partition's
+stage byte for byte, so P21's sign-off stands for the present flow.
+
+The same timing with only SS loaded and the constraints read before the wires gave the ingress
+registers of ``g_column[6]`` at -36.6 ps: the constraints' reference register for the ingress
+budgets (``at_mean_arrival``) is chosen when they are read, and without wires another register is
+nearest the mean. With the wires read first the same paths read +3.7 ps, and with SS and FF loaded
+both orders give the figures above. The repair stages load both corners; the finishing report
+(``flow/finish.tcl``) times SS alone with the constraints read before its extraction, so its
+ingress figures at the top can differ from sign-off's. That report was not changed.

@@ -16,54 +16,56 @@ databases under revised aging and correlation guidance (hold met at FF with 10 p
 uncertainty, signal nets held to 85 ps of transition), with the clock tree, macros, pins, outline
 and power grid frozen, and at most 4% of each level's instances added or resized and 2% moved.
 
-**Status: not signed off, no release, new layout in progress.** The RTL now drains a lane whose
-port goes inactive and keeps a raised AHB request through an AHB reset, and clock pins are judged
-at 60 ps at SS (specification, sections Lane FIFO, Register block and Clock distribution). Both
-levels are being laid out again on this RTL (`runs/p20_t23_drain_orphan_clock_ss.rst`). The
-partition (run P20) reached its GDS and ends **SIGNOFF FAIL**: setup 2.5 ps short on one
-`cfg_mode[7]` path at SS, one net at 140 ps of slew, one register 2.0 ps over the port skew limit,
-and the sign-off record, which still holds P16's exception count; 25 checks pass, DRC, LVS, IR drop
-and gate-level simulation among them. The top (run T23) is routed with 0 violations and in its
-first ECO. B0 has not been built on the new layout, the top has not been signed off on it, and
-`make handoff` has not been run on it. The table below gives the
-sign-off figures of the previous layout (runs P16, P17, T21 and T22), which was signed off on the
-RTL before these changes and no longer matches it; only the rows that name P20 or T23 are of the
-new layout. On the previous layout the partition ended SIGNOFF PASS in A0 and B0, and the top
-SIGNOFF OPEN in both (mutants only), with its hold-cell share (12.42%) over the bar. Release 1.0 is
-not declared: it needs one `make signoff` from a clean checkout on the present RTL. Figures name
-the run that made them (`runs/index.rst`; P: partition, T: top) or the testbench run on the same
-RTL. RTL freeze starts from commit 254df35 (specification, section RTL freeze).
+**Status: not signed off, no release, new layout in progress.** The RTL drains a lane whose port
+goes inactive and keeps a raised AHB request through an AHB reset, and clock pins are judged at
+60 ps at SS (specification, sections Lane FIFO, Register block and Clock distribution). Both levels
+are laid out again on this RTL (`runs/p20_t23_drain_orphan_clock_ss.rst`,
+`runs/p21_t23_post_eco.rst`). The partition signs off in both revisions: A0 run P21 (P20's routed
+ECO through the resize, clock and threshold stages) ends **SIGNOFF PASS** (28 checks), and its B0
+ECO, run P22, **SIGNOFF PASS** (29 checks) on the B0 limit files (85 ps, 10 ps of hold
+uncertainty). The top (run T23) is in its ECOs; it has not been signed off on the new layout, its
+B0 has not been built, and `make handoff` has not been run on the new layout. The table's top
+entries therefore still give the previous layout's sign-off figures (runs T21 and T22, on the RTL
+before these changes), each labelled; on that layout the top ended SIGNOFF OPEN in both revisions
+(mutants only), with its hold-cell share (12.42%) over the bar. Release 1.0 is not declared: it
+needs one `make signoff` from a clean checkout on the present RTL. Figures name the run that made
+them (`runs/index.rst`; P: partition, T: top) or the testbench run on the same RTL. RTL freeze
+starts from commit 254df35 (specification, section RTL freeze).
 
 | target | required | A0 | B0 |
 |---|---|---|---|
-| core clock | 1.125 GHz, setup met at SS with OCV | partition +3.5 ps (P16, PASS); top +17.9 ps in `func`, +129.0 ps in `shift` (T21) | partition +3.5 ps (P17, PASS); top +17.8 ps in `func`, +129.3 ps in `shift` (T22) |
-| SerDes word clock | 805.66 MHz | partition +493.9 ps at SS (P16); top +142.8 ps (T21, finishing report on the extracted wires) | partition +493.9 ps (P17); top +142.8 ps (T22, finishing report) |
-| AHB clock | 500 MHz | top +362.3 ps at SS (T21, finishing report) | top +362.4 ps (T22, finishing report) |
-| hold at FF | met; B0 with 10 ps of hold uncertainty | partition +3.2 ps (P16, PASS); top +4.6 ps in `func`, +4.0 ps in `shift` (T21) | partition +0.95 ps with 10 ps of uncertainty (P17, PASS); top +2.1 ps in both modes with 10 ps (T22) |
-| max transition | 110 ps signal (B0 85 ps), 60 ps clock | signal met on the previous layout (P16, T21), **two pins at 140 ps on P20**; clock pins at SS by `scripts/clock_slew.tcl`: partition 45.3 ps (P20 final, on sign-off's SS extraction), top 58.9 ps (T23 after detailed routing, before its ECOs, on the flow's extraction) | signal met at 85 ps, worst 83.5 ps at SS (P17), 82.9 ps (T22); clock pins not yet judged at SS on B0 |
-| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget (P16); top port skew 55.2 ps, passes (T21) | partition as A0 (P17); top port skew 55.1 ps, passes (T22) |
-| size | about 28,000 cells per partition, 14,000 of top logic, 238,000 per edge | partition 63,535 cells after synthesis (P11), 79,837 after routing (P16); top 13,935 after synthesis (T10), 31,185 after routing (T21); whole edge 522,215 after synthesis, 669,881 after routing | partition 79,837 (P17, swaps only); top 31,190 (T22); whole edge 669,886 |
-| outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um, 6.80:1 (T21); partitions 149.0 x 166.6 um, 57.40% (P16) | frozen, unchanged (T22's frozen check) |
-| channels | 10 um at most | 2.16 um (T21) | frozen |
-| layers | M2-M6 partition, top to M7, M8-M9 power | partition on M2-M6 (P16); top on M2-M7 (T21) | unchanged (P17, T22) |
-| SLVT share | 25% at most | partition 1.18% (P16); top 3.03% (T21) | partition 1.19% (P17); top 3.17% (T22) |
-| hold buffers | under 8% of cell area | partition 4.66% (P16); **top 12.42%, open** (T21) | partition 4.66% (P17, swaps only); **top 12.43%, open** (T22) |
-| static IR drop | 1% partition, 2% top | partition 0.50% (P16); top 1.665% (T21) | partition as A0 (P17); top 1.665% (T22) |
-| B0 change caps | 4% added or resized, 2% moved | forecast: partition 28 changes (P16), top 39 (T21) | partition 124 of 79,837 cells (0.16%), 0 moved (P17); top 5 added, 29 resized and 180 swapped of 31,185 (0.69%), 12 moved (0.04%) by `make b0-changes-top`, 104 changed and 12 moved in sign-off's own count (T22) |
-| latency | 9 core cycles at most | FIFO write at core cycle 8 in every mode (`make check-latency`) | RTL unchanged |
-| throughput | 2.77 blocks per core cycle or more | 2.7776 (test=workload) | RTL unchanged |
-| mutants | 26 of 30, 14 of 20 in control | present RTL: partition 27 and 18 (function check of commit 296d8f5's tree), **top 24 and 19, open** (the same tree); previous RTL: partition 28 and 20 (P16), top 24 and 19 (T21) | partition 28 and 20 (P17); **top 24 and 19, open** (T22) |
-| coverage | 90% of lines and branches | present RTL: partition 98.4% / 97.3% (commit 296d8f5's tree), top 98.5% / 97.5% (the same tree); previous RTL: partition 98.3% / 97.2% (P16), top 98.5% / 97.4% (T21) | partition as A0 (P17); top as A0 (T22) |
-| flat timing | met at SS and FF in both modes | top met: `func` setup +3.5 / +194.0 ps and hold +19.4 / +3.2 ps at SS / FF, `shift` setup +66.5 / +322.1 ps and hold +22.2 / +6.2 ps (T21) | top met with the B0 constraints: `func` setup +3.5 / +193.6 ps and hold +14.9 / +1.0 ps at SS / FF, `shift` setup +66.5 / +322.1 ps and hold +18.1 / +1.2 ps (T22) |
-| power | none stated | partition 79.8 mW at TT on the workload (P16); top with its partitions 653.2 mW (T21) | partition 79.8 mW (P17); top 653.2 mW (T22) |
+| core clock | 1.125 GHz, setup met at SS with OCV | partition +22.4 ps (P21, PASS); top, previous layout: +17.9 ps in `func`, +129.0 ps in `shift` (T21) | partition +22.7 ps (P22, PASS); top, previous layout: +17.8 ps in `func`, +129.3 ps in `shift` (T22) |
+| SerDes word clock | 805.66 MHz | partition +490.4 ps at SS (P21, finishing report on the extracted wires); top, previous layout: +142.8 ps (T21, finishing report) | partition +490.4 ps (P22, finishing report); top, previous layout: +142.8 ps (T22, finishing report) |
+| AHB clock | 500 MHz | top, previous layout: +362.3 ps at SS (T21, finishing report) | top, previous layout: +362.4 ps (T22, finishing report) |
+| hold at FF | met; B0 with 10 ps of hold uncertainty | partition +5.0 ps (P21, PASS); top, previous layout: +4.6 ps in `func`, +4.0 ps in `shift` (T21) | partition +0.52 ps with 10 ps of uncertainty (P22, PASS); top, previous layout: +2.1 ps in both modes with 10 ps (T22) |
+| max transition | 110 ps signal (B0 85 ps), 60 ps clock | signal: partition worst 91.4 ps at SS (P21, PASS); top met on the previous layout (T21). Clock pins at SS by `scripts/clock_slew.tcl` on sign-off's SS extraction: partition 45.3 ps (P21); top 58.9 ps on T23 after detailed routing, before its ECOs, on the flow's extraction | signal: partition worst 82.97 ps at SS (P22, PASS); top 82.9 ps on the previous layout (T22). Clock pins at SS: partition 45.3 ps (P22, tree frozen); top not yet judged on B0 |
+| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget, port skew 39.1 ps against 44.4 (P21); top, previous layout: port skew 55.2 ps, passes (T21) | partition as A0, port skew 39.1 ps (P22); top, previous layout: port skew 55.1 ps, passes (T22) |
+| size | about 28,000 cells per partition, 14,000 of top logic, 238,000 per edge | partition 63,732 cells after synthesis, 80,106 after routing (P21); top 13,935 after synthesis (T10), 31,185 after routing (T21), both of the previous layout | partition 80,106 (P22, swaps only); top 31,190 (T22, previous layout) |
+| outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um, 6.80:1 (T21, unchanged in T23); partitions 149.0 x 166.6 um, 57.59% (P21) | frozen, unchanged (P22's frozen check; T22's on the previous layout) |
+| channels | 10 um at most | 2.16 um (T21; the floorplan is unchanged in T23) | frozen |
+| layers | M2-M6 partition, top to M7, M8-M9 power | partition on M2-M6 (P21); top on M2-M7 (T21) | unchanged (P22, T22) |
+| SLVT share | 25% at most | partition 1.19% (P21); top 3.03% (T21, previous layout) | partition 1.19% (P22); top 3.17% (T22, previous layout) |
+| hold buffers | under 8% of cell area | partition 4.64% (P21); **top 12.42%, open** (T21, previous layout; not measured on T23) | partition 4.64% (P22, swaps only); **top 12.43%, open** (T22, previous layout) |
+| static IR drop | 1% partition, 2% top | partition 0.50% (P21); top 1.665% (T21, previous layout) | partition 0.50% (P22); top 1.665% (T22, previous layout) |
+| B0 change caps | 4% added or resized, 2% moved | forecast: partition 5 changes (P21), top 39 (T21, previous layout) | partition 85 threshold swaps of 80,106 cells (0.11%), 0 moved (P22); top, previous layout: 5 added, 29 resized and 180 swapped of 31,185 (0.69%), 12 moved (0.04%) by `make b0-changes-top`, 104 changed and 12 moved in sign-off's own count (T22) |
+| latency | 9 core cycles at most | FIFO write at core cycle 8 in every mode (`make check-latency` on the present RTL) | RTL as A0 |
+| throughput | 2.77 blocks per core cycle or more | 2.7776 (test=workload, P21's sign-off) | 2.7776 (P22) |
+| mutants | 26 of 30, 14 of 20 in control | partition 27 and 18 (P21); **top 24 and 19, open** (present RTL, the function check of commit 296d8f5's tree) | partition 27 and 18 (P22); **top 24 and 19, open** (T22, previous RTL) |
+| coverage | 90% of lines and branches | partition 98.4% / 97.3% (P21); top 98.5% / 97.5% (present RTL, commit 296d8f5's tree) | partition 98.4% / 97.3% (P22); top as A0 (T22, previous RTL) |
+| flat timing | met at SS and FF in both modes | previous layout, top met: `func` setup +3.5 / +194.0 ps and hold +19.4 / +3.2 ps at SS / FF, `shift` setup +66.5 / +322.1 ps and hold +22.2 / +6.2 ps (T21); not run on the new layout | previous layout, top met with the B0 constraints: `func` setup +3.5 / +193.6 ps and hold +14.9 / +1.0 ps at SS / FF, `shift` setup +66.5 / +322.1 ps and hold +18.1 / +1.2 ps (T22) |
+| power | none stated | partition 79.9 mW at TT on the workload (P21); top with its partitions 653.2 mW (T21, previous layout) | partition 79.9 mW (P22); top 653.2 mW (T22, previous layout) |
 
-On the previous layout these were closed: the partition in A0 and B0; the top's sign-off in A0 and
-B0 on every check but the mutant score, and the B0 ECO within its caps; the scan shift through
-every chain of both levels (52 chains each); the four-state reset check, the latency check, the two
-mutant proofs and the flat timing check; the hand-off views of both revisions. On the present RTL
-the function checks of both levels pass (lock, design, bench with the drain tests, coverage), the
-top's mutants give the same 24 of 30, and `make test-ahb-crossing` passes 177,080 combinations.
-Open, each in `signoff/pending` with its figure and cause:
+On the new layout these are closed: the partition's sign-off in A0 (P21) and B0 (P22), the B0
+ECO within its caps (85 threshold swaps, nothing moved), the scan shift through every chain of the
+partition in both revisions (`make check-scan-partition`, `b0-check-scan-partition`: 6 chains
+each), its clock pins at SS (45.3 ps in both revisions) and its metrics (`check-metrics-partition`,
+`b0-check-metrics-partition`). On the present RTL the function checks of both levels pass (lock,
+design, bench with the drain tests, coverage), the top's mutants give the same 24 of 30, `make
+test-ahb-crossing` passes 177,080 combinations, and the four-state reset check, the latency check
+(cycle 8 of 9 on every lane sampled) and the two mutant proofs pass with their self-tests. The top's
+own layout checks (scan shift, flat timing, clock pins at SS, metrics) and the hand-off views wait
+for the top's new layout. Open, each in `signoff/pending` with its figure and cause where it has
+one:
 
 - `dispur_pcs:mutants` and `dispur_pcs_b0:mutants`: 24 of 30 (bar 26) at both revisions, the same
   survivors. The command's own proof does not decide the top's survivors at its size, so two that
@@ -82,13 +84,16 @@ Open, each in `signoff/pending` with its figure and cause:
   FF, a rebuild of both levels with another clock structure, and HB4xp67 already gives the most delay
   for its area of the kit's hold cells. Over the whole edge (the top's cells and its eight
   partitions') the share is 4.99% (T21 and P16); the specification holds each level to the bar.
-- The new layout (P20, T23): the ECOs, finishing, B0, sign-off and own checks of both levels.
-  Release 1.0 and its tag wait for one `make signoff` from a clean checkout on the present RTL; run
-  R1, on commit 3037f6f, was of the previous RTL and was not finished.
+- The top's new layout (T23): its second ECO was routing at this commit, then its resize, clock and
+  threshold stages, finishing, B0, sign-off and own checks. Its second ECO's repair ended at
+  -4.4 ps of setup at SS on the first ECO's extraction; the threshold stage now mends setup first
+  (`runs/p21_t23_post_eco.rst`), which the top has not yet run. Release 1.0 and its tag wait for
+  one `make signoff` from a clean checkout on the present RTL; run R1, on commit 3037f6f, was of the
+  previous RTL and was not finished.
 
 The previous layout's figures come from commit ca46c04's flow (runs T21 and T22, with P16, P17 and
 P19 for the partition; `runs/t21_t22_clock_slew_b0_top.rst`); the new layout's from this commit's
-flow (runs P20 and T23).
+flow (runs P21 and P22, which P20's database and the present stages give; T23 up to its ECOs).
 
 ## Repository
 
@@ -120,9 +125,9 @@ SIGNOFF PASS at every level signs the design off. `make model` also needs Rumur 
 |---|---|
 | `make ci` | the test command: FIFO unit bench, the AHB handshake crossing sweep with its self-test, the reader of the detailed router's violation report, sign-off function checks of both levels (lock, design, bench, coverage and mutants; the top's runs on six threads beside the other steps, 1,124 s on four threads of a loaded machine), the partition flow through global placement with the early sign-off check and the floorplan check, the early check of the top, and the latency check with its self-test |
 | `make place-partition`, `make place-top` | synthesis, floorplan, power grid and placement of each level, with a database per stage |
-| `make cts-partition`, `global-route-partition`, `route-partition`, `eco-partition`, `final-partition` | clock tree and repair, global routing with a tie cell per constant pin, input port buffers, a buffer on each output port that logic or a distant cell drives, and repair, detailed routing, the routed-database ECO (on the extracted wires: any port buffer or tie still missing, slew repair, setup repair at SS with a 25 ps margin, hold repair at FF), then filler, netlist, extraction and GDS (`build/pcs_partition/6_final.gds`); the grid stage (`floorplan-partition`) builds the four extra M5 straps of each supply over each macro |
+| `make cts-partition`, `global-route-partition`, `route-partition`, `eco-partition`, `resize-partition`, `clock-partition`, `vt-partition`, `final-partition` | clock tree and repair, global routing with a tie cell per constant pin, input port buffers, a buffer on each output port that logic or a distant cell drives, and repair, detailed routing, the routed-database ECO (on the extracted wires: any port buffer or tie still missing, slew repair, setup repair at SS with a 25 ps margin, hold repair at FF), then on the ECO's extraction the top's three last stages (a stronger driver, or for a hold cell a faster threshold or a buffer, for any pin over 105 ps; threshold swaps of clock drivers for register clock pins over 55 ps and for port registers more than 4.5% of the period from their mean arrival at SS; hold and slew threshold swaps), then filler, netlist, extraction and GDS (`build/pcs_partition/6_final.gds`); the grid stage (`floorplan-partition`) builds the four extra M5 straps of each supply over each macro |
 | `make final-views-partition` | LEF abstract and Liberty at SS, TT and FF of the routed partition, one corner a session |
-| `make cts-top`, `global-route-top`, `route-top`, `eco-top`, `resize-top`, `vt-top`, `final-top` | the same stages for the top, the tree, routing and first ECO on the partition's global-route views (`TREE_VIEWS`) and the rest on its final views (`TOP_VIEWS`); the clock-tree stage ends with a repair in the shift constraints; the grid stage respaces the V6 cuts of its via stacks; `eco-top` runs two ECOs, the first routing every net again, the second, on the first one's extraction, routing every wire again from the guides, each with its router stopped at the 45th iteration and one mending round that moves the cells at what it leaves (`flow/drc_mend.tcl`); `resize-top` upsizes the driver of any pin still over 105 ps of slew and routes only its nets again; `clock-top` moves the driver of any clock pin over 55 ps at SS to a faster threshold; `vt-top` then mends hold in both modes and slew by threshold swaps alone, on the resize stage's extraction, with no wire routed again |
+| `make cts-top`, `global-route-top`, `route-top`, `eco-top`, `resize-top`, `vt-top`, `final-top` | the same stages for the top, the tree, routing and first ECO on the partition's global-route views (`TREE_VIEWS`) and the rest on its final views (`TOP_VIEWS`); the clock-tree stage ends with a repair in the shift constraints; the grid stage respaces the V6 cuts of its via stacks; `eco-top` runs two ECOs, the first routing every net again, the second, on the first one's extraction, routing every wire again from the guides, each with its router stopped at the 45th iteration and one mending round that moves the cells at what it leaves (`flow/drc_mend.tcl`); `resize-top` upsizes the driver of any pin still over 105 ps of slew and routes only its nets again; `clock-top` moves the driver of any clock pin over 55 ps at SS to a faster threshold, and the clock driver of any port register more than 4.5% of the period from the port registers' mean arrival to another threshold; `vt-top` then mends hold in both modes and slew by threshold swaps alone, on the resize stage's extraction, with no wire routed again |
 | `make signoff` | the whole build from a clean checkout (A0 of both levels to GDS with their ECOs, the top's tree and routing beside the partition's routing, the partition's B0 ECO beside the top's last A0 stages, then the top's B0 ECO), then the sign-off of every level and the project's checks (`check-sim`, `check-layout`, `b0-checks`) in three groups run side by side (logs in `build/signoff_steps`); more than one eight-hour session, since the top's first ECO alone takes about three hours, so a stopped build is started again with the same command and resumes at its first unfinished stage |
 | `signoff run signoff/pcs_partition.toml`, `signoff run signoff/dispur_pcs.toml` | the full sign-off of each level |
 | `make check-sim` | own simulation checks: scan shift through every chain at both levels, four-state reset check, ingress-to-FIFO latency, and the proofs of two surviving mutants, each with a self-test |
