@@ -180,3 +180,11 @@ nearest the mean. With the wires read first the same paths read +3.7 ps, and wit
 both orders give the figures above. The repair stages load both corners; the finishing report
 (``flow/finish.tcl``) times SS alone with the constraints read before its extraction, so its
 ingress figures at the top can differ from sign-off's. That report was not changed.
+
+The top's mutant draw, tried again
+----------------------------------
+
+On the present RTL with signoff 1.6d, ``signoff run signoff/dispur_pcs.toml --only
+lock,design,mutants -j 6 --out build/signoff_top_mutants`` (863 s) gives what the pending row
+states: 24 of 30 caught, one other mutant proved equivalent, the same six survivors, SIGNOFF PARTIAL
+with mutants open on its ``tool:`` row.
