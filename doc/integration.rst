@@ -96,13 +96,14 @@ routing start while the partition is routed. Neither set ships.
 Runs behind the views
 ---------------------
 
-The partition's A0 views come from run P16, which make built from an empty build folder and which
-signs off (its figures repeat runs P12 and P13), and its B0 views from run P19, the B0 ECO of P16's
-database, whose database, GDS and views are byte for byte those of run P17, which signs off. The
-top's A0 views come from run T21, T19's routed top with the clock slew stage, and its B0 views from
-run T22, the B0 ECO of T21's final database with its resize and threshold stages. Both were written
-by ``make handoff`` on those databases (run record ``runs/t21_t22_clock_slew_b0_top.rst``, which
-also gives their sign-off results). The pin order of each level is the same in B0 as in A0, row for
+The last hand-off views were written by ``make handoff`` on the previous layout, which was of the
+RTL before the lane FIFO drain and the AHB orphan request: the partition's A0 views from run P16
+and its B0 views from run P19 (byte for byte run P17), the top's A0 views from run T21 and its B0
+views from run T22 (run record ``runs/t21_t22_clock_slew_b0_top.rst``). They no longer match the
+RTL. On the present RTL the partition signs off in A0 (run P21) and B0 (run P22), and its final
+views are built by ``make final-views-partition`` and ``make b0-partition``; the top (run T23) has
+not reached its final database, so ``make handoff`` has not been run on the new layout (run record
+``runs/p21_t23_post_eco.rst``). The pin order of each level is the same in B0 as in A0, row for
 row, which the hand-off rule checks with ``cmp`` before it writes the B0 folders.
 
 Pin order
