@@ -507,7 +507,7 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - p20_t23_drain_orphan_clock_ss.rst
    * - T23
      - dispur_pcs
-     - orphan AHB request RTL and leaf clock nets split in 30 um groups; detailed routing 0 violations, clock pins 58.9 ps at SS; first ECO running (figures at global routing)
+     - orphan AHB request RTL and leaf clock nets split in 30 um groups; detailed routing 0 violations, clock pins 58.9 ps at SS; first ECO 11,202 s (5 violations left, routed again by the second); second ECO's repair left setup -4.4 ps at SS; second ECO routing (figures at global routing)
      - -0.6
      - -0.0
      - +5.6
@@ -515,7 +515,7 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - 0
      - 4,291
      - 1,223.9 x 180.1
-     - p20_t23_drain_orphan_clock_ss.rst
+     - p20_t23_drain_orphan_clock_ss.rst, p21_t23_post_eco.rst
    * - P21
      - pcs_partition
      - P20's ECO database through the resize, clock and threshold stages; sign-off PASS
