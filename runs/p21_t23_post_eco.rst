@@ -188,3 +188,8 @@ On the present RTL with signoff 1.6d, ``signoff run signoff/dispur_pcs.toml --on
 lock,design,mutants -j 6 --out build/signoff_top_mutants`` (863 s) gives what the pending row
 states: 24 of 30 caught, one other mutant proved equivalent, the same six survivors, SIGNOFF PARTIAL
 with mutants open on its ``tool:`` row.
+
+Both of the top's mending rounds (first and second ECO) wrote their global router's congestion
+report into the working folder under a corrupt name (once ``-drc_report_iter_step``, once a name of
+binary bytes) instead of ``reports/5_3_eco_drc_mend1_congestion.rpt``; the files were moved out of
+the tree. The cause was not looked into.
