@@ -38,15 +38,18 @@ write_verilog -include_pwr_gnd $result_dir/6_final_pg.v
 
 # timing at SS on the extracted layout
 read_corner_libraries SS
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $result_dir/6_final.spef
 
 # Extraction does not annotate the timer: until run T15 this report timed the final databases
-# without their wires (the top's core_clk registers at 501 ps instead of 775 ps at SS).
+# without their wires (the top's core_clk registers at 501 ps instead of 775 ps at SS). The
+# constraints come after the wires: they choose the reference register of the port budgets
+# (at_mean_arrival) when they are read, and with SS alone and no wires the top's ingress
+# registers of g_column[6] read -36.6 ps against +3.7 ps with the wires (run T23's first ECO).
 read_spef $result_dir/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 write_clock_report $report_dir/6_final.tree.txt
 write_timing_reports $report_dir/6_final
