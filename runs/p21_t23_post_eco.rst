@@ -193,3 +193,9 @@ Both of the top's mending rounds (first and second ECO) wrote their global route
 report into the working folder under a corrupt name (once ``-drc_report_iter_step``, once a name of
 binary bytes) instead of ``reports/5_3_eco_drc_mend1_congestion.rpt``; the files were moved out of
 the tree. The cause was not looked into.
+
+The finishing stage now reads its extraction before the constraints (``flow/finish.tcl``), since
+the constraints choose the port budgets' reference register when they are read. P21 and P22 were
+finished again with it: their databases, netlists, GDS and timing views are byte for byte those
+that signed off; their SPEF files differ (the file carries its date; the rest was not compared).
+P21's finishing report now gives setup +22.4 ps at SS, sign-off's figure, where it gave +20.3 ps.
