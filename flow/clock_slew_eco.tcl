@@ -128,18 +128,23 @@ proc clock_arrival {pin} {
     return [expr {($early + $late) / 2.0}]
 }
 # register instances on a port's timed paths: the endpoints of paths from a data input, and the
-# startpoints of paths to an output
+# startpoints of paths to an output. Macros are left out: at the top the partitions' clock pins,
+# about 400 ps ahead of the top's registers, took the mean to 668.9 ps at SS, and the stage's first
+# run on T23 moved the leaves of retiming registers that sign-off's mean does not put out.
+proc is_macro {inst} {
+    return [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
+}
 set port_cells [dict create]
 foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
         -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [get_property $end endpoint]
-    if {[get_cells -quiet -of_objects $pin] eq ""} continue
+    if {[get_cells -quiet -of_objects $pin] eq "" || [is_macro [get_cells -of_objects $pin]]} continue
     dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
 }
 foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
         -endpoint_path_count 1000 -unique_paths_to_endpoint] {
     set pin [get_property $end startpoint]
-    if {[get_cells -quiet -of_objects $pin] eq ""} continue
+    if {[get_cells -quiet -of_objects $pin] eq "" || [is_macro [get_cells -of_objects $pin]]} continue
     dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
 }
 proc arrival_mean {clock_pins} {
