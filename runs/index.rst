@@ -507,13 +507,13 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - p20_t23_drain_orphan_clock_ss.rst
    * - T23
      - dispur_pcs
-     - orphan AHB request RTL and leaf clock nets split in 30 um groups; detailed routing 0 violations, clock pins 58.9 ps at SS; first ECO 11,202 s (5 violations left, routed again by the second); second ECO's repair left setup -4.4 ps at SS; second ECO routing (figures at global routing)
-     - -0.6
-     - -0.0
-     - +5.6
+     - orphan AHB request RTL, leaf clock nets split in 30 um groups; two ECOs (11,202 s and 9,819 s), resize, clock and threshold stages, final; sign-off without DRC and mutants FAIL (port skew 47.6 ps, one pin at 163 ps slew), 25 checks pass; clock pins 51.7 ps at SS
+     - +5.9
+     - 0.0
+     - +5.7
      - 247
      - 0
-     - 4,291
+     - 4,364
      - 1,223.9 x 180.1
      - p20_t23_drain_orphan_clock_ss.rst, p21_t23_post_eco.rst
    * - P21

@@ -199,3 +199,59 @@ the constraints choose the port budgets' reference register when they are read. 
 finished again with it: their databases, netlists, GDS and timing views are byte for byte those
 that signed off; their SPEF files differ (the file carries its date; the rest was not compared).
 P21's finishing report now gives setup +22.4 ps at SS, sign-off's figure, where it gave +20.3 ps.
+
+Top, run T23: the last stages and a sign-off without DRC
+--------------------------------------------------------
+
+The second ECO took 9,819 s; its router held 7 violations from about the 30th iteration, and the
+mending round (12 cells moved 2 um, 290 nets routed again) left 4. The resize stage (898 s) upsized
+two drivers (``wire29069`` BUFx2 to BUFx8, 145.3 to 76.2 ps; the AHB tree's first buffer BUFx12 to
+BUFx24) and routed 31 nets again, ending with 0 violations, so the second ECO's four were cleared.
+
+The clock stage's first run counted the partitions' clock pins as port registers, which took the
+mean to 668.9 ps and moved leaves of retiming registers. Macros are now left out (2,178 port
+registers, mean 671.6 ps at SS, against sign-off's 2,176 and 674.2 ps); the partition's stage
+rebuilt byte for byte. The second run made 15 swaps: 8 for clock slew (trunk, tap and split
+buffers to SLVT) and 7 leaves of retiming registers more than 40 ps late, which a threshold alone
+could not bring within the target (left at up to 50.1 ps in the stage's own measure). Six pins of
+the tree's own buffers stay over 60 ps at SS in the flow's extraction (worst
+``ahb_hclk_port_buffer/A`` at 163.0 ps, then the AHB tree's first split buffer at 101.7 ps and
+four trunk tap buffers at 56.6 to 64.3 ps); no register or macro clock pin is among them.
+
+The threshold stage mended the second ECO's setup misses with three flip-flops to SLVT
+(``g_column[0].u_retime.slot_port[2]``, ``g_column[1].u_retime.slot_port[2]`` and
+``cfg_mode[56]``; worst setup -0.7 to +5.9 ps on the flow's extraction) and one hold endpoint.
+Finishing: core_clk setup +5.9 ps and hold +20.5 ps at SS, 98,259 cells with fill.
+
+Sign-off without DRC and mutants (``signoff run signoff/dispur_pcs.toml --only`` every other
+check, ``-j 8 --out build/signoff_top_nodrc``, 752 s)::
+
+    PASS  slack        36 of 36 items passed   (setup +5.9 ps at SS in func, cfg_mode[32] to
+                                                u_part3/cfg_mode[0]; +126.6 ps in shift; hold
+                                                +5.7 ps at FF in both modes)
+    PASS  ir           (1.49% VDD, 1.67% VSS)    PASS  lvs, equiv, gatesim, bench, coverage, crossings
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.0476 ns (at most 0.044444),
+              g_column[0].u_retime.slot_data[133]/CLK at 0.7218, mean 0.6742; 8 of 2176 port registers over
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst ahb_hclk_port_buffer/A 0.163 ns (at most 0.11)
+            (the same pin at TT 141.4 ps and FF 131.6 ps, and in shift)
+    SIGNOFF FAIL dispur_pcs (not signed off): 25 passed; failed: clocks, electrical; not run:
+      mutants, frozen, antenna, drc, rebuilt, faults, record
+
+Clock pin slew at TT 33.8 ps, clock skew 130.7 ps, 32,217 cells, 4,364.2 um2, 655.2 mW.
+
+Causes of the two misses, read from the database and the stage logs; neither is mended yet:
+
+- Port skew: column 0's retiming registers hang on split buffers of the leaf nets
+  (``clknet_leaf_13_core_clk_column_0_split_0_buffer`` and ``_split_1_buffer``, BUFx8), which
+  the tree stage added to hold the 60 ps clock-pin limit at SS (``flow/top_clock.tcl``), and
+  arrive about 48 ps after the mean. That suggests the split's extra buffer stage is not balanced
+  against the other leaves; this was not confirmed. A faster threshold on those buffers gave 5 ps.
+- The AHB clock port is on the die's west edge at (0, 84.8) um, beside partition 0, and the buffer
+  that the tree stage puts at the port was legalized into the north strip at (83.8, 172.0) um, about
+  170 um of wire from the port, which the port's BUFx4 driver model takes to 163 ps at SS.
+
+Both need a routed change of the top's clock cells (a buffer beside the port's nearest legal
+site; the late registers' split buffers resized or bypassed), or a tree stage that places and
+balances them, which means the top's tree, routing and two ECOs again.

@@ -9,7 +9,7 @@ physical lanes, 100GBASE-R as twenty on four). The top `dispur_pcs` holds eight 
 hardened partition `pcs_partition` in one row along the die edge, with the AHB-Lite register block,
 its register stations and the ingress retiming stage. The target is ASAP7 at 1.125 GHz.
 
-![dispur_pcs after routing](runs/img/dispur_pcs_route.png)
+![dispur_pcs, run T23 after finishing](runs/img/dispur_pcs_t23_final.png)
 
 Dispur-PCS ships in two revisions. A0 closes on the base targets. B0 is an ECO of the routed A0
 databases under revised aging and correlation guidance (hold met at FF with 10 ps of hold
@@ -23,10 +23,14 @@ are laid out again on this RTL (`runs/p20_t23_drain_orphan_clock_ss.rst`,
 `runs/p21_t23_post_eco.rst`). The partition signs off in both revisions: A0 run P21 (P20's routed
 ECO through the resize, clock and threshold stages) ends **SIGNOFF PASS** (28 checks), and its B0
 ECO, run P22, **SIGNOFF PASS** (29 checks) on the B0 limit files (85 ps, 10 ps of hold
-uncertainty). The top (run T23) is in its ECOs; it has not been signed off on the new layout, its
-B0 has not been built, and `make handoff` has not been run on the new layout. The table's top
-entries therefore still give the previous layout's sign-off figures (runs T21 and T22, on the RTL
-before these changes), each labelled; on that layout the top ended SIGNOFF OPEN in both revisions
+uncertainty). The top (run T23) reached its final database. A sign-off run without DRC and
+mutants ends **SIGNOFF FAIL** on two items: core_clk port skew 47.6 ps at SS against 44.4 (8 of
+2,176 port registers, column 0's retiming registers), and one pin at 163 ps of slew (the AHB clock
+port's buffer, 170 um of wire from the port); setup (+5.9 ps), hold (+5.7 ps), IR drop, LVS,
+gate-level simulation and 19 other checks pass. Its DRC was still running at this commit, its B0
+has not been built, and `make handoff` has not been run on the new layout. Where the table gives
+no new-layout figure for the top, it gives the previous layout's (runs T21 and T22, on the RTL
+before these changes), labelled; on that layout the top ended SIGNOFF OPEN in both revisions
 (mutants only), with its hold-cell share (12.42%) over the bar. Release 1.0 is not declared: it
 needs one `make signoff` from a clean checkout on the present RTL. Figures name the run that made
 them (`runs/index.rst`; P: partition, T: top) or the testbench run on the same RTL. RTL freeze
@@ -34,26 +38,26 @@ starts from commit 254df35 (specification, section RTL freeze).
 
 | target | required | A0 | B0 |
 |---|---|---|---|
-| core clock | 1.125 GHz, setup met at SS with OCV | partition +22.4 ps (P21, PASS); top, previous layout: +17.9 ps in `func`, +129.0 ps in `shift` (T21) | partition +22.7 ps (P22, PASS); top, previous layout: +17.8 ps in `func`, +129.3 ps in `shift` (T22) |
+| core clock | 1.125 GHz, setup met at SS with OCV | partition +22.4 ps (P21, PASS); top +5.9 ps in `func`, +126.6 ps in `shift` (T23, sign-off without DRC) | partition +22.7 ps (P22, PASS); top, previous layout: +17.8 ps in `func`, +129.3 ps in `shift` (T22) |
 | SerDes word clock | 805.66 MHz | partition +490.4 ps at SS (P21, finishing report on the extracted wires); top, previous layout: +142.8 ps (T21, finishing report) | partition +490.4 ps (P22, finishing report); top, previous layout: +142.8 ps (T22, finishing report) |
 | AHB clock | 500 MHz | top, previous layout: +362.3 ps at SS (T21, finishing report) | top, previous layout: +362.4 ps (T22, finishing report) |
-| hold at FF | met; B0 with 10 ps of hold uncertainty | partition +5.0 ps (P21, PASS); top, previous layout: +4.6 ps in `func`, +4.0 ps in `shift` (T21) | partition +0.52 ps with 10 ps of uncertainty (P22, PASS); top, previous layout: +2.1 ps in both modes with 10 ps (T22) |
-| max transition | 110 ps signal (B0 85 ps), 60 ps clock | signal: partition worst 91.4 ps at SS (P21, PASS); top met on the previous layout (T21). Clock pins at SS by `scripts/clock_slew.tcl` on sign-off's SS extraction: partition 45.3 ps (P21); top 58.9 ps on T23 after detailed routing, before its ECOs, on the flow's extraction | signal: partition worst 82.97 ps at SS (P22, PASS); top 82.9 ps on the previous layout (T22). Clock pins at SS: partition 45.3 ps (P22, tree frozen); top not yet judged on B0 |
-| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget, port skew 39.1 ps against 44.4 (P21); top, previous layout: port skew 55.2 ps, passes (T21) | partition as A0, port skew 39.1 ps (P22); top, previous layout: port skew 55.1 ps, passes (T22) |
-| size | about 28,000 cells per partition, 14,000 of top logic, 238,000 per edge | partition 63,732 cells after synthesis, 80,106 after routing (P21); top 13,935 after synthesis (T10), 31,185 after routing (T21), both of the previous layout | partition 80,106 (P22, swaps only); top 31,190 (T22, previous layout) |
+| hold at FF | met; B0 with 10 ps of hold uncertainty | partition +5.0 ps (P21, PASS); top +5.7 ps in both modes (T23, sign-off without DRC) | partition +0.52 ps with 10 ps of uncertainty (P22, PASS); top, previous layout: +2.1 ps in both modes with 10 ps (T22) |
+| max transition | 110 ps signal (B0 85 ps), 60 ps clock | signal: partition worst 91.4 ps at SS (P21, PASS); **top one pin at 163 ps, `ahb_hclk_port_buffer/A` (T23)**. Clock pins at SS by `scripts/clock_slew.tcl` on sign-off's SS extraction: partition 45.3 ps (P21); top 51.7 ps (T23) | signal: partition worst 82.97 ps at SS (P22, PASS); top 82.9 ps on the previous layout (T22). Clock pins at SS: partition 45.3 ps (P22, tree frozen); top not yet judged on B0 |
+| I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget, port skew 39.1 ps against 44.4 (P21); **top core_clk port skew 47.6 ps against 44.4 (T23)** | partition as A0, port skew 39.1 ps (P22); top, previous layout: port skew 55.1 ps, passes (T22) |
+| size | about 28,000 cells per partition, 14,000 of top logic, 238,000 per edge | partition 63,732 cells after synthesis, 80,106 after routing (P21); top 13,985 after synthesis, 32,217 after routing (T23, sign-off's count) | partition 80,106 (P22, swaps only); top 31,190 (T22, previous layout) |
 | outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um, 6.80:1 (T21, unchanged in T23); partitions 149.0 x 166.6 um, 57.59% (P21) | frozen, unchanged (P22's frozen check; T22's on the previous layout) |
 | channels | 10 um at most | 2.16 um (T21; the floorplan is unchanged in T23) | frozen |
 | layers | M2-M6 partition, top to M7, M8-M9 power | partition on M2-M6 (P21); top on M2-M7 (T21) | unchanged (P22, T22) |
-| SLVT share | 25% at most | partition 1.19% (P21); top 3.03% (T21, previous layout) | partition 1.19% (P22); top 3.17% (T22, previous layout) |
-| hold buffers | under 8% of cell area | partition 4.64% (P21); **top 12.42%, open** (T21, previous layout; not measured on T23) | partition 4.64% (P22, swaps only); **top 12.43%, open** (T22, previous layout) |
-| static IR drop | 1% partition, 2% top | partition 0.50% (P21); top 1.665% (T21, previous layout) | partition 0.50% (P22); top 1.665% (T22, previous layout) |
+| SLVT share | 25% at most | partition 1.19% (P21); top 3.18% (T23) | partition 1.19% (P22); top 3.17% (T22, previous layout) |
+| hold buffers | under 8% of cell area | partition 4.64% (P21); **top 13.32%, open** (T23; 12.42% on the previous layout, T21) | partition 4.64% (P22, swaps only); **top 12.43%, open** (T22, previous layout) |
+| static IR drop | 1% partition, 2% top | partition 0.50% (P21); top 1.67% (T23) | partition 0.50% (P22); top 1.665% (T22, previous layout) |
 | B0 change caps | 4% added or resized, 2% moved | forecast: partition 5 changes (P21), top 39 (T21, previous layout) | partition 85 threshold swaps of 80,106 cells (0.11%), 0 moved (P22); top, previous layout: 5 added, 29 resized and 180 swapped of 31,185 (0.69%), 12 moved (0.04%) by `make b0-changes-top`, 104 changed and 12 moved in sign-off's own count (T22) |
 | latency | 9 core cycles at most | FIFO write at core cycle 8 in every mode (`make check-latency` on the present RTL) | RTL as A0 |
 | throughput | 2.77 blocks per core cycle or more | 2.7776 (test=workload, P21's sign-off) | 2.7776 (P22) |
 | mutants | 26 of 30, 14 of 20 in control | partition 27 and 18 (P21); **top 24 and 19, open** (present RTL, the function check of commit 296d8f5's tree) | partition 27 and 18 (P22); **top 24 and 19, open** (T22, previous RTL) |
 | coverage | 90% of lines and branches | partition 98.4% / 97.3% (P21); top 98.5% / 97.5% (present RTL, commit 296d8f5's tree) | partition 98.4% / 97.3% (P22); top as A0 (T22, previous RTL) |
 | flat timing | met at SS and FF in both modes | previous layout, top met: `func` setup +3.5 / +194.0 ps and hold +19.4 / +3.2 ps at SS / FF, `shift` setup +66.5 / +322.1 ps and hold +22.2 / +6.2 ps (T21); not run on the new layout | previous layout, top met with the B0 constraints: `func` setup +3.5 / +193.6 ps and hold +14.9 / +1.0 ps at SS / FF, `shift` setup +66.5 / +322.1 ps and hold +18.1 / +1.2 ps (T22) |
-| power | none stated | partition 79.9 mW at TT on the workload (P21); top with its partitions 653.2 mW (T21, previous layout) | partition 79.9 mW (P22); top 653.2 mW (T22, previous layout) |
+| power | none stated | partition 79.9 mW at TT on the workload (P21); top with its partitions 655.2 mW (T23) | partition 79.9 mW (P22); top 653.2 mW (T22, previous layout) |
 
 On the new layout these are closed: the partition's sign-off in A0 (P21) and B0 (P22), the B0
 ECO within its caps (85 threshold swaps, nothing moved), the scan shift through every chain of the
@@ -74,7 +78,8 @@ one:
   and assertions of them are refused by the design check, which keeps a bench from reaching inside
   the design; one needs credit conservation, and the control survivor changes timing that the
   interface leaves free.
-- `check-metrics-top`: hold cells 12.42% of the top's cell area against 8% (T21; 12.43% in B0, T22).
+- `check-metrics-top`: hold cells 13.32% of the top's cell area against 8% on the new layout (T23,
+  581.5 of 4,364.2 um2); 12.42% on the previous one (T21; 12.43% in B0, T22).
   Two attempts so far. The BUFx16f trunk on M6 (runs T17 to T19) left 4,903 tree-stage hold cells
   against T16's 4,939. A shorter partition tree (trials P18 and T20: clusters of 30 in 40 um with
   BUFx16f) brought the top's registers 38 ps earlier at SS but left 4,884: each of the 2,112 ingress
@@ -84,16 +89,17 @@ one:
   FF, a rebuild of both levels with another clock structure, and HB4xp67 already gives the most delay
   for its area of the kit's hold cells. Over the whole edge (the top's cells and its eight
   partitions') the share is 4.99% (T21 and P16); the specification holds each level to the bar.
-- The top's new layout (T23): its second ECO was routing at this commit, then its resize, clock and
-  threshold stages, finishing, B0, sign-off and own checks. Its second ECO's repair ended at
-  -4.4 ps of setup at SS on the first ECO's extraction; the threshold stage now mends setup first
-  (`runs/p21_t23_post_eco.rst`), which the top has not yet run. Release 1.0 and its tag wait for
+- The top's new layout (T23, `runs/p21_t23_post_eco.rst`): port skew 47.6 ps against 44.4 at SS
+  (column 0's retiming registers on split leaf buffers, 48 ps after the mean) and 163 ps of slew
+  at the AHB clock port's buffer, legalized 170 um from the port. Both need a routed change of the
+  top's clock cells or a tree stage that places and balances them. Then its full sign-off, B0,
+  own checks (scan shift, flat timing, metrics) and `make handoff`. Release 1.0 and its tag wait for
   one `make signoff` from a clean checkout on the present RTL; run R1, on commit 3037f6f, was of the
   previous RTL and was not finished.
 
 The previous layout's figures come from commit ca46c04's flow (runs T21 and T22, with P16, P17 and
 P19 for the partition; `runs/t21_t22_clock_slew_b0_top.rst`); the new layout's from this commit's
-flow (runs P21 and P22, which P20's database and the present stages give; T23 up to its ECOs).
+flow (runs P21 and P22, which P20's database and the present stages give, and T23).
 
 ## Repository
 
