@@ -252,6 +252,11 @@ Causes of the two misses, read from the database and the stage logs; neither is 
   that the tree stage puts at the port was legalized into the north strip at (83.8, 172.0) um, about
   170 um of wire from the port, which the port's BUFx4 driver model takes to 163 ps at SS.
 
+The port buffer already stood at (83.8, 172.0) um in the tree stage's database (``5_cts.odb``),
+although ``flow/top_clock.tcl`` creates it at the port and the west margin beside ``u_part0``
+(x from 0.5 to 14.3 um, the partition from 2.5 to 169.1 um in y) has rows; what moved it was not
+found.
+
 Both need a routed change of the top's clock cells (a buffer beside the port's nearest legal
 site; the late registers' split buffers resized or bypassed), or a tree stage that places and
 balances them, which means the top's tree, routing and two ECOs again.
