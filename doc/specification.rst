@@ -1006,7 +1006,10 @@ the column leaves spread along the strip, up to 150 um for eight sinks, and put 
 at SS whatever the driver's size. Before the chains are sized, the sinks of each such net are
 therefore split in x into groups of 30 um and at most 16 sinks, and each group gets a BUFx4 (BUFx8
 above five sinks) at its centre. A net whose driver is more than 40 um from a sink gets one the same
-way.
+way. On run T23 two things are not yet as this section intends: the port's BUFx4 stood at (83.8,
+172.0) um after the tree stage, about 170 um of wire from the port on the west edge, and its input
+read 163 ps at SS in sign-off; and column 0's retiming registers on split buffers arrived 48 ps
+after the port registers' mean at SS (port skew 47.6 ps against 44.4). Both are open (README).
 Each column has two chains from its tap: one to the column net, which carries the registers, and
 one to a gate net, which carries the column's clock gates. The gated registers sit a gate and a tree
 further down, about 90 ps at SS. With one chain for both, the retiming registers arrived 43 ps ahead
