@@ -507,7 +507,7 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - p20_t23_drain_orphan_clock_ss.rst
    * - T23
      - dispur_pcs
-     - orphan AHB request RTL, leaf clock nets split in 30 um groups; two ECOs (11,202 s and 9,819 s), resize, clock and threshold stages, final; sign-off without DRC and mutants FAIL (port skew 47.6 ps, one pin at 163 ps slew), 25 checks pass; clock pins 51.7 ps at SS
+     - orphan AHB request RTL, leaf clock nets split in 30 um groups; two ECOs (11,202 s and 9,819 s), resize, clock and threshold stages, final; sign-off without DRC and mutants FAIL (port skew 47.6 ps, one pin at 163 ps slew), 25 checks pass, DRC alone passes; clock pins 51.7 ps at SS
      - +5.9
      - 0.0
      - +5.7

@@ -241,6 +241,11 @@ check, ``-j 8 --out build/signoff_top_nodrc``, 752 s)::
 
 Clock pin slew at TT 33.8 ps, clock skew 130.7 ps, 32,217 cells, 4,364.2 um2, 655.2 mW.
 
+DRC on its own, beside it (``--only drc -j 6 --out build/signoff_top_drc``, 3,679 s)::
+
+    PASS  drc          3 of 3 items passed, 3679 s
+            note: the deck ran on 468 of the die's 2337 windows; --seed draws others
+
 Causes of the two misses, read from the database and the stage logs; neither is mended yet:
 
 - Port skew: column 0's retiming registers hang on split buffers of the leaf nets

@@ -27,8 +27,8 @@ uncertainty). The top (run T23) reached its final database. A sign-off run witho
 mutants ends **SIGNOFF FAIL** on two items: core_clk port skew 47.6 ps at SS against 44.4 (8 of
 2,176 port registers, column 0's retiming registers), and one pin at 163 ps of slew (the AHB clock
 port's buffer, 170 um of wire from the port); setup (+5.9 ps), hold (+5.7 ps), IR drop, LVS,
-gate-level simulation and 19 other checks pass. Its DRC was still running at this commit, its B0
-has not been built, and `make handoff` has not been run on the new layout. Where the table gives
+gate-level simulation and 19 other checks pass, and DRC, run on its own, passes. No full
+sign-off has been run on it, its B0 has not been built, and `make handoff` has not been run on the new layout. Where the table gives
 no new-layout figure for the top, it gives the previous layout's (runs T21 and T22, on the RTL
 before these changes), labelled; on that layout the top ended SIGNOFF OPEN in both revisions
 (mutants only), with its hold-cell share (12.42%) over the bar. Release 1.0 is not declared: it
