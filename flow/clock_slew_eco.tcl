@@ -180,6 +180,56 @@ proc swap_stands {driver pin mean window before} {
     }
     return 1
 }
+# Where a register stays outside the window after its own driver's swaps, the buffers above it on
+# the tree take a threshold, nearest first (PORT_SKEW_ANCESTORS=1, set for the top). Run T23's
+# column 0 retiming registers stood 50 ps after the mean at SS on a split leaf buffer already at
+# SLVT, under a leaf buffer and a split buffer at LVT; on sign-off's wires, those two at SLVT
+# brought them to 35 ps. The walk stops at a cell that is not a buffer or an inverter (a clock
+# gate, a partition, a port) and at the tree stage's trunks and chains, which set the partitions'
+# and the columns' balance (flow/top_clock.tcl). The partition's run P21 was made without it.
+set walk_ancestors [expr {[info exists ::env(PORT_SKEW_ANCESTORS)] && $::env(PORT_SKEW_ANCESTORS)}]
+proc tree_ancestors {driver} {
+    set result {}
+    set cell [get_cells -of_objects $driver]
+    while {1} {
+        set inputs [get_pins -of_objects $cell -filter "direction==input"]
+        if {[llength $inputs] != 1} break
+        set up [get_pins -quiet -of_objects [get_nets -of_objects [lindex $inputs 0]] -filter "direction==output"]
+        if {[llength $up] != 1} break
+        set cell [get_cells -of_objects $up]
+        if {![regexp {^(BUF|INV)} [get_property $cell ref_name]] || [regexp {_trunk|_delay_[0-9]+$} [get_full_name $cell]]} break
+        lappend result $up
+    }
+    return $result
+}
+# every port register's distance from the mean
+proc port_distances {port_pins mean} {
+    set result {}
+    foreach pin $port_pins {
+        lappend result [get_full_name $pin] [expr {abs([clock_arrival $pin] - $mean)}]
+    }
+    return $result
+}
+# An ancestor's swap stands where the register comes nearer the mean, no port register of the
+# clock leaves the window or goes further outside it, and the clock pins of the ancestor's net
+# stay within the transition target.
+proc ancestor_stands {driver pin mean window before port_pins} {
+    set after [port_distances $port_pins $mean]
+    if {[dict get $after [get_full_name $pin]] >= [dict get $before [get_full_name $pin]]} {
+        return 0
+    }
+    dict for {name distance} $after {
+        if {$distance > max($window, [dict get $before $name])} {
+            return 0
+        }
+    }
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+        if {[pin_slew $load] > $::target} {
+            return 0
+        }
+    }
+    return 1
+}
 foreach clock [all_clocks] {
     set clock_name [get_full_name $clock]
     set window [expr {$skew_fraction * [get_property $clock period]}]
@@ -226,6 +276,35 @@ foreach clock [all_clocks] {
             set vt $next
             set arrival $now
             if {abs($arrival - $mean) <= $window} break
+        }
+        if {$walk_ancestors && abs($arrival - $mean) > $window} {
+            foreach up [tree_ancestors $driver] {
+                set up_inst [get_cells -of_objects $up]
+                set up_name [get_full_name $up_inst]
+                set up_master [get_property $up_inst ref_name]
+                set up_vt [vt_of $up_master]
+                while {$up_vt ne "" && [set next [dict get $order $up_vt]] ne $up_vt} {
+                    set to [with_vt $up_master $next]
+                    if {[[ord::get_db] findMaster $to] eq "NULL"} break
+                    set before [port_distances $port_pins $mean]
+                    if {![replace_cell $up_inst $to]} {
+                        error "clock slew eco: $up_name could not take $to"
+                    }
+                    if {![ancestor_stands $up $pin $mean $window $before $port_pins]} {
+                        replace_cell $up_inst $up_master
+                        puts "  $up_name $up_master to $to does not stand"
+                        break
+                    }
+                    set now [clock_arrival $pin]
+                    puts [format "  %s %s to %s above it: %s %.1f to %.1f ps" $up_name $up_master $to [get_full_name $pin] $arrival $now]
+                    lappend swaps [list $up_name $up_master $to]
+                    set up_master $to
+                    set up_vt $next
+                    set arrival $now
+                    if {abs($arrival - $mean) <= $window} break
+                }
+                if {abs($arrival - $mean) <= $window} break
+            }
         }
         if {abs($arrival - $mean) > $window} {
             puts [format "  %s left at %.1f ps from the mean" [get_full_name $pin] [expr {$arrival - $mean}]]

@@ -37,7 +37,7 @@ define run_stage
 	else tail -30 $(1); echo "  failed, see $(1)"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: FORCE kit eco-partition resize-partition clock-partition vt-partition eco-top resize-top clock-top vt-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
+.PHONY: FORCE kit eco-partition resize-partition clock-partition vt-partition eco-top resize-top move-top clock-top vt-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
 	early-partition check-floorplan-partition ci-flow synth-top place-top early-top check-floorplan-top
 
 # run-time copy of the kit's Liberty, uncompressed
@@ -382,24 +382,39 @@ $(TOP)/extract_resize.hash: FORCE $(TOP)/5_4_resize.odb
 $(TOP)/5_4_resize.spef: $(TOP)/extract_resize.hash
 	$(call run_stage,$(TOP)/logs/5_4_resize_extract.log,env $(TOP_LATE_ENV) EXTRACT_DB=5_4_resize openroad -no_init -no_splash -exit flow/extract.tcl)
 
+# The AHB clock port's buffer moves to the bend of its route to the tree's root, and only its nets
+# and the resize stage's nets are routed again (flow/port_buffer_eco.tcl).
+$(TOP)/move.hash: FORCE $(TOP)/5_4_resize.odb
+	$(call content_hash,$(TOP)/5_4_resize.odb flow/port_buffer_eco.tcl flow/wire_search.tcl flow/top_routing.tcl $(TOP_LATE_COMMON))
+$(TOP)/5_4_move.odb: $(TOP)/move.hash
+	$(call run_stage,$(TOP)/logs/5_4_move.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_resize ECO_OUTPUT=5_4_move \
+	    openroad -no_init -no_splash -exit flow/port_buffer_eco.tcl)
+	@grep "^port buffer eco" $(TOP)/logs/5_4_move.log | cut -c1-300
+move-top: $(TOP)/5_4_move.odb
+
+$(TOP)/extract_move.hash: FORCE $(TOP)/5_4_move.odb
+	$(call content_hash,$(TOP)/5_4_move.odb flow/extract.tcl flow/kit.tcl)
+$(TOP)/5_4_move.spef: $(TOP)/extract_move.hash
+	$(call run_stage,$(TOP)/logs/5_4_move_extract.log,env $(TOP_LATE_ENV) EXTRACT_DB=5_4_move openroad -no_init -no_splash -exit flow/extract.tcl)
+
 # Clock pins over the transition limit at SS: their drivers go to a faster threshold ahead of
 # the threshold ECO, whose hold repair then sees the earlier clock (flow/clock_slew_eco.tcl). No
 # wire moves.
-$(TOP)/clock.hash: FORCE $(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef
-	$(call content_hash,$(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
+$(TOP)/clock.hash: FORCE $(TOP)/5_4_move.odb $(TOP)/5_4_move.spef
+	$(call content_hash,$(TOP)/5_4_move.odb $(TOP)/5_4_move.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
 	    flow/clock_slew_eco.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_4_clock.odb: $(TOP)/clock.hash
-	$(call run_stage,$(TOP)/logs/5_4_clock.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_resize ECO_OUTPUT=5_4_clock \
-	    ECO_SPEF=5_4_resize openroad -no_init -no_splash -exit flow/clock_slew_eco.tcl)
+	$(call run_stage,$(TOP)/logs/5_4_clock.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_move ECO_OUTPUT=5_4_clock \
+	    ECO_SPEF=5_4_move PORT_SKEW_ANCESTORS=1 openroad -no_init -no_splash -exit flow/clock_slew_eco.tcl)
 	@grep "^clock slew eco" $(TOP)/logs/5_4_clock.log
 clock-top: $(TOP)/5_4_clock.odb
 
-$(TOP)/vt.hash: FORCE $(TOP)/5_4_clock.odb $(TOP)/5_4_resize.spef
-	$(call content_hash,$(TOP)/5_4_clock.odb $(TOP)/5_4_resize.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
+$(TOP)/vt.hash: FORCE $(TOP)/5_4_clock.odb $(TOP)/5_4_move.spef
+	$(call content_hash,$(TOP)/5_4_clock.odb $(TOP)/5_4_move.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
 	    $(TOP_VIEWS)/pcs_partition_FF.lib flow/vt_eco.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_5_vt.odb: $(TOP)/vt.hash
 	$(call run_stage,$(TOP)/logs/5_5_vt.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_clock ECO_OUTPUT=5_5_vt \
-	    ECO_SPEF=5_4_resize openroad -no_init -no_splash -exit flow/vt_eco.tcl)
+	    ECO_SPEF=5_4_move openroad -no_init -no_splash -exit flow/vt_eco.tcl)
 	@grep "^vt eco" $(TOP)/logs/5_5_vt.log
 vt-top: $(TOP)/5_5_vt.odb
 
