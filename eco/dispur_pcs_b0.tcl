@@ -30,7 +30,113 @@ puts "b0 eco: hold target $hold_target ps at FF, pins over $slew_limit ps driven
 # The incremental global route starts before any edit, so that it sees the new cells.
 global_route -start_incremental
 
-# functional mode: slew, hold by swaps, then hold cells
+# Long nets over the limit get a buffer for their far loads before any driver is resized. In the
+# first B0 attempt on run T24, net14617 (a BUFx5 at x = 72 um, five loads up to 69 um away, its
+# far loads at 91.3 ps at SS on A0's wires) took a BUFx10 that gave 75.8 ps on A0's wires; the
+# cell was legalized three rows away and the net routed again, and its far loads read 88.0 ps.
+# The resize stage then took it to a BUFx24 (80.7 ps), and sign-off read 87.7 ps at _09486_/A and
+# 85.6 ps at _17339_/A against 85. A net with a load over the limit whose loads reach more than
+# split_span from the driver hands the loads beyond half that reach to a BUFx4 midway between the
+# driver and their centre (pins, not cells, so that a partition's pin counts where it stands),
+# where setup at each of them keeps split_setup and the point lies outside the partitions. A
+# buffer at the far loads themselves leaves a net with one load as long as it was.
+set split_span 50.0
+set split_setup 30.0
+proc b0_box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc b0_split_long_nets {limit span setup_floor} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit} continue
+        if {[sta::is_clock [sta::find_pin [get_full_name $pin]]]} continue
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] [list $net $slew]
+    }
+    set span_dbu [ord::microns_to_dbu $span]
+    set count 0
+    dict for {name entry} $nets {
+        lassign $entry net slew
+        set out_pins [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $out_pins] != 1 || [[sta::sta_to_db_inst [get_cells -of_objects $out_pins]] isBlock]} {
+            puts [format "  %s: %.1f ps, left (driven by a port or a partition)" $name $slew]
+            continue
+        }
+        set driver_cell [get_cells -of_objects $out_pins]
+        if {![b0_changeable $driver_cell]} {
+            puts [format "  %s: %.1f ps, left (tie or clock cell)" $name $slew]
+            continue
+        }
+        lassign [b0_box_centre [[sta::sta_to_db_pin $out_pins] getBBox]] driver_x driver_y
+        set loads {}
+        set reach 0
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [b0_box_centre [$iterm getBBox]] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            lappend loads [list $pin $iterm $x $y $distance]
+            set reach [expr {max($reach, $distance)}]
+        }
+        if {$reach <= $span_dbu} continue
+        set far {}
+        set setup 1e6
+        foreach load $loads {
+            lassign $load pin iterm x y distance
+            if {2 * $distance <= $reach} continue
+            lappend far $load
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && abs($slack) < 1e6} {
+                set setup [expr {min($setup, $slack)}]
+            }
+        }
+        if {$setup < $setup_floor} {
+            puts [format "  %s: %.1f ps, %d loads to %.1f um, left (setup %.1f ps at its far loads)" $name $slew \
+                [llength $loads] [ord::dbu_to_microns $reach] $setup]
+            continue
+        }
+        set x [expr {round(($driver_x + [tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])) / 2)}]
+        set y [expr {round(($driver_y + [tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far])) / 2)}]
+        set inside ""
+        foreach inst [$block getInsts] {
+            if {![$inst isBlock]} continue
+            set box [$inst getBBox]
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                set inside [$inst getName]
+            }
+        }
+        if {$inside ne ""} {
+            puts [format "  %s: %.1f ps, %d loads to %.1f um, left (midpoint inside %s)" $name $slew \
+                [llength $loads] [ord::dbu_to_microns $reach] $inside]
+            continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        set buffer_name "b0_split_$count"
+        set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+        set buffer [odb::dbInst_create $block $master $buffer_name]
+        set far_net [odb::dbNet_create $block "${buffer_name}_net"]
+        [$buffer findITerm A] connect $db_net
+        [$buffer findITerm Y] connect $far_net
+        foreach load $far {
+            set iterm [lindex $load 1]
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        puts [format "  %s: %.1f ps, %d loads to %.1f um; %d far loads (setup %.1f ps) on %s at (%.2f, %.2f) um" \
+            $name $slew [llength $loads] [ord::dbu_to_microns $reach] [llength $far] $setup $buffer_name \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        lappend ::b0_changes [list [get_cells $buffer_name] "" [$master getName] "far loads of $name"]
+        incr count
+    }
+    puts "b0 eco: $count long nets split"
+}
+
+# functional mode: long nets, slew, hold by swaps, then hold cells
+b0_split_long_nets $slew_limit $split_span $split_setup
 b0_mend_slew $slew_limit $slew_target $hold_target 1
 b0_mend_hold_by_swaps func $hold_target $setup_guard $setup_floor
 b0_hold_buffers func $hold_target 2

@@ -84,6 +84,65 @@ puts [format "port buffer eco: port %s at (%.2f, %.2f), root %s at (%.2f, %.2f),
     [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] [ord::dbu_to_microns $old_x] \
     [ord::dbu_to_microns $old_y] [ord::dbu_to_microns $bend_x] [ord::dbu_to_microns $bend_y]]
 
+# Tree buffers far from their driver. B0's limit of 85 ps holds for every pin, clock pins too,
+# and the B0 ECO keeps the tree as A0 left it. In run T24, clkbuf_1_1_0_ahb_hclk_port (a BUFx24
+# at x = 50 um) drove the AHB tree's east split buffer, a BUFx4 at x = 162 um beside its three
+# registers (the core reset's AHB synchronizer and core_in_reset), whose input read 102.8 ps at SS
+# in B0's sign-off. A tree buffer (not a trunk, chain or do-not-touch cell) whose input is over
+# the target at SS on the input's extraction moves 60% of the way from its driver to the centre
+# of its loads, and takes at least a BUFx8 at its threshold for the longer wire at its output. On
+# the placement estimate at SS, that buffer 70 um from its driver as a BUFx8 at LVT read 33.6 ps
+# at its input and 31.5 ps at its registers (against 61.0 and 18.4 where it stood; the routed
+# wires read 102.4 ps at its input).
+set clock_move_target [expr {[info exists ::env(CLOCK_MOVE_SLEW_PS)] ? $::env(CLOCK_MOVE_SLEW_PS) : 83.0}]
+set clock_move_fraction 0.6
+read_corner_libraries SS
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $result_dir/$eco_input.spef
+set moves {}
+foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK" || [$db_net isDoNotTouch]} continue
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set name [$inst getName]
+        set master_name [[$inst getMaster] getName]
+        if {$inst eq $buffer || [$inst isBlock] || ![string match BUF* $master_name] || [regexp {_trunk|_delay_[0-9]+$} $name]} continue
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "port buffer eco: no transition at [get_full_name $pin]"
+        }
+        if {$slew <= $clock_move_target} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            lassign [centre [[$iterm getInst] getBBox]] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {$count == 0} continue
+        lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+        set x [expr {round($driver_x + $clock_move_fraction * ($sum_x / $count - $driver_x))}]
+        set y [expr {round($driver_y + $clock_move_fraction * ($sum_y / $count - $driver_y))}]
+        set to $master_name
+        if {[regexp {^BUFx([2-6])f?_ASAP7_75t_(SL|L|R)$} $master_name -> size vt]} {
+            set to BUFx8_ASAP7_75t_$vt
+        }
+        puts [format "port buffer eco: tree buffer %s (%s) at %.1f ps at SS, driven by %s, to (%.2f, %.2f) um as %s" \
+            $name $master_name $slew [[$driver getInst] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $to]
+        lappend moves [list $inst $x $y $to]
+    }
+}
+puts "port buffer eco: [llength $moves] tree buffers over $clock_move_target ps at SS move"
+set moved_insts [lmap move $moves {lindex $move 0}]
+
 set net_pins_before [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -95,7 +154,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst eq $buffer} continue
+    if {$inst eq $buffer || $inst in $moved_insts} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -104,6 +163,12 @@ foreach inst [$block getInsts] {
 $buffer swapMaster $master
 $buffer setLocation $bend_x $bend_y
 $buffer setPlacementStatus PLACED
+foreach move $moves {
+    lassign $move inst x y to
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -117,12 +182,26 @@ if {$distance > $reach} {
     error "port buffer eco: $buffer_name was legalized $distance um from the bend, more than $reach"
 }
 
-# nets whose pins moved, wires over the new site on M1 and M2, the access pins and the clock
+foreach move $moves {
+    lassign $move inst x y to
+    lassign [centre [$inst getBBox]] new_x new_y
+    set distance [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+    puts [format "port buffer eco: %s %s at (%.2f, %.2f) um, %.2f um from its target" [$inst getName] $to \
+        [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $new_y] $distance]
+    if {$distance > $reach} {
+        error "port buffer eco: [$inst getName] was legalized $distance um from its target, more than $reach"
+    }
+}
+
+# nets whose pins moved, wires over the new sites on M1 and M2, the access pins and the clock
 # nets with a non-default rule, as in the resize stage (flow/resize_eco.tcl)
 set margin [ord::microns_to_dbu 0.2]
-set box [$buffer getBBox]
-set boxes [list [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]]
+set boxes {}
+foreach inst [list $buffer {*}$moved_insts] {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
 set touched {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue

@@ -382,10 +382,11 @@ $(TOP)/extract_resize.hash: FORCE $(TOP)/5_4_resize.odb
 $(TOP)/5_4_resize.spef: $(TOP)/extract_resize.hash
 	$(call run_stage,$(TOP)/logs/5_4_resize_extract.log,env $(TOP_LATE_ENV) EXTRACT_DB=5_4_resize openroad -no_init -no_splash -exit flow/extract.tcl)
 
-# The AHB clock port's buffer moves to the bend of its route to the tree's root, and only its nets
-# and the resize stage's nets are routed again (flow/port_buffer_eco.tcl).
-$(TOP)/move.hash: FORCE $(TOP)/5_4_resize.odb
-	$(call content_hash,$(TOP)/5_4_resize.odb flow/port_buffer_eco.tcl flow/wire_search.tcl flow/top_routing.tcl $(TOP_LATE_COMMON))
+# The AHB clock port's buffer moves to the bend of its route to the tree's root, tree buffers over
+# 83 ps at their input at SS move toward their driver, and only their nets and the resize stage's
+# nets are routed again (flow/port_buffer_eco.tcl).
+$(TOP)/move.hash: FORCE $(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef
+	$(call content_hash,$(TOP)/5_4_resize.odb $(TOP)/5_4_resize.spef $(TOP_VIEWS)/pcs_partition_SS.lib flow/port_buffer_eco.tcl flow/wire_search.tcl flow/top_routing.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_4_move.odb: $(TOP)/move.hash
 	$(call run_stage,$(TOP)/logs/5_4_move.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_resize ECO_OUTPUT=5_4_move \
 	    openroad -no_init -no_splash -exit flow/port_buffer_eco.tcl)
