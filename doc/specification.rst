@@ -1006,10 +1006,19 @@ the column leaves spread along the strip, up to 150 um for eight sinks, and put 
 at SS whatever the driver's size. Before the chains are sized, the sinks of each such net are
 therefore split in x into groups of 30 um and at most 16 sinks, and each group gets a BUFx4 (BUFx8
 above five sinks) at its centre. A net whose driver is more than 40 um from a sink gets one the same
-way. On run T23 two things are not yet as this section intends: the port's BUFx4 stood at (83.8,
-172.0) um after the tree stage, about 170 um of wire from the port on the west edge, and its input
-read 163 ps at SS in sign-off; and column 0's retiming registers on split buffers arrived 48 ps
-after the port registers' mean at SS (port skew 47.6 ps against 44.4). Both are open (README).
+way. On run T23 the tree stage left the port's BUFx4 at (83.8, 172.0) um, about 170 um of wire
+from the port on the west edge (163 ps at its input at SS in sign-off), and the AHB tree's east
+split buffer 112 um from its driver (102.8 ps at its input in B0's sign-off of run T24, where B0's
+85 ps holds for clock pins too and B0 keeps the tree as A0 left it). A routed stage after the
+resize stage (``flow/port_buffer_eco.tcl``) therefore moves the port's buffer to the bend of its
+route, in the channel above ``u_part0``, as a BUFx8 at SLVT, and moves each tree buffer whose input
+is over 83 ps at SS 60% of the way from its driver to its loads, as a BUFx8 at least; only their
+nets are routed again. Column 0's retiming registers on split buffers arrived 48 ps after the port
+registers' mean at SS (port skew 47.6 ps against 44.4, run T23), on split buffers that the clock
+stage had already taken to SLVT. The clock stage now also gives the buffers above such a register a
+faster threshold, nearest first, where no port register leaves 4.5% of the period of the mean or
+goes further outside it; it stops at the trunks and chains, which set the balance with the
+partitions (run T24: 38.4 ps in sign-off).
 Each column has two chains from its tap: one to the column net, which carries the registers, and
 one to a gate net, which carries the column's clock gates. The gated registers sit a gate and a tree
 further down, about 90 ps at SS. With one chain for both, the retiming registers arrived 43 ps ahead

@@ -17,19 +17,19 @@ dispur_pcs,bench_offset_checked_blocks,2304
 dispur_pcs,bench_peak_blocks_per_cycle,4
 dispur_pcs,bench_read_side_serdes_cycles,2
 dispur_pcs,bench_serdes_reset_lost_words,8
-dispur_pcs,cell_area_um2,4238.57
+dispur_pcs,cell_area_um2,4364.39
 dispur_pcs,core_area_um2,219452
 dispur_pcs,die_area_um2,220404
-dispur_pcs,excepted_endpoints,470
+dispur_pcs,excepted_endpoints,460
 dispur_pcs,exceptions,19
-dispur_pcs,hold_slack_ns,0.003952
+dispur_pcs,hold_slack_ns,0.005369
 dispur_pcs,max_delays_ns,0.888889
 dispur_pcs,period_ns,0.888889
-dispur_pcs,power_mw,653.19
-dispur_pcs,setup_slack_ns,0.017906
-dispur_pcs,synth_cells,13927
-dispur_pcs,timed_endpoints,31214
-dispur_pcs,wire_length_um,333384
+dispur_pcs,power_mw,655.222
+dispur_pcs,setup_slack_ns,0.005897
+dispur_pcs,synth_cells,13985
+dispur_pcs,timed_endpoints,31198
+dispur_pcs,wire_length_um,341547
 dispur_pcs_b0,b0_cells_changed,104
 dispur_pcs_b0,bench_blocks_per_cycle,2.7776
 dispur_pcs_b0,bench_cycles,6478
