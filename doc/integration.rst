@@ -96,14 +96,17 @@ routing start while the partition is routed. Neither set ships.
 Runs behind the views
 ---------------------
 
-The last hand-off views were written by ``make handoff`` on the previous layout, which was of the
-RTL before the lane FIFO drain and the AHB orphan request: the partition's A0 views from run P16
+Earlier, ``make handoff`` had written views of the previous layout, of the RTL before the
+lane FIFO drain and the AHB orphan request: the partition's A0 views from run P16
 and its B0 views from run P19 (byte for byte run P17), the top's A0 views from run T21 and its B0
 views from run T22 (run record ``runs/t21_t22_clock_slew_b0_top.rst``). They no longer match the
-RTL. On the present RTL the partition signs off in A0 (run P21) and B0 (run P22), and its final
-views are built by ``make final-views-partition`` and ``make b0-partition``; the top (run T23) has
-not reached its final database, so ``make handoff`` has not been run on the new layout (run record
-``runs/p21_t23_post_eco.rst``). The pin order of each level is the same in B0 as in A0, row for
+RTL. On the present RTL the partition signs off in A0 (run P21) and B0 (run P22), and the top
+ends SIGNOFF OPEN, the mutant draw only, in A0 (run T26) and B0 (run T27). ``make handoff``
+wrote both revisions' folders from these four runs (``handoff-a0`` and ``handoff-b0`` run one after
+the other, with the final databases kept by ``-o``; run record
+``runs/t24_t27_port_buffer_b0_top.rst``). The top's flat timing misses one reset path in
+``shift`` at SS in both revisions (README), which the top's Liberty views, timed with the
+partitions as views, do not carry either. The pin order of each level is the same in B0 as in A0, row for
 row, which the hand-off rule checks with ``cmp`` before it writes the B0 folders.
 
 Pin order

@@ -538,6 +538,50 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - 11,943
      - 149.0 x 166.6
      - p21_t23_post_eco.rst
+   * - T24
+     - dispur_pcs
+     - T23's resize database, AHB port buffer moved to its route's bend, clock stage walking up the tree; sign-off OPEN (mutants only)
+     - +5.9
+     - 0.0
+     - +5.4
+     - 0 (T23)
+     - 0
+     - 4,364
+     - 1,223.9 x 180.1
+     - t24_t27_port_buffer_b0_top.rst
+   * - T25
+     - dispur_pcs
+     - B0 ECO of T24; sign-off FAIL on electrical (the AHB split buffer at 102.8 ps, two loads of net14617), stopped before DRC
+     - n/r
+     - n/r
+     - n/r
+     - 0 (T23)
+     - 0
+     - n/r
+     - 1,223.9 x 180.1
+     - t24_t27_port_buffer_b0_top.rst
+   * - T26
+     - dispur_pcs
+     - as T24, with the AHB split buffer moved toward its driver; sign-off OPEN (mutants only); flat timing fails one shift path (-10.6 ps)
+     - +5.9
+     - 0.0
+     - +5.4
+     - 0 (T23)
+     - 0
+     - 4,364
+     - 1,223.9 x 180.1
+     - t24_t27_port_buffer_b0_top.rst
+   * - T27
+     - dispur_pcs
+     - B0 ECO of T26 with long nets split; sign-off OPEN (mutants only) on the B0 limits; flat timing fails one shift path (-37.2 ps)
+     - +6.3
+     - 0.0
+     - +2.1 (10 ps uncertainty)
+     - 0 (T23)
+     - 0
+     - 4,367
+     - 1,223.9 x 180.1
+     - t24_t27_port_buffer_b0_top.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and

@@ -30,7 +30,7 @@ dispur_pcs,setup_slack_ns,0.005897
 dispur_pcs,synth_cells,13985
 dispur_pcs,timed_endpoints,31198
 dispur_pcs,wire_length_um,341547
-dispur_pcs_b0,b0_cells_changed,104
+dispur_pcs_b0,b0_cells_changed,111
 dispur_pcs_b0,bench_blocks_per_cycle,2.7776
 dispur_pcs_b0,bench_cycles,6478
 dispur_pcs_b0,bench_group_wait_100g_cycles,9
@@ -49,19 +49,19 @@ dispur_pcs_b0,bench_offset_checked_blocks,2304
 dispur_pcs_b0,bench_peak_blocks_per_cycle,4
 dispur_pcs_b0,bench_read_side_serdes_cycles,2
 dispur_pcs_b0,bench_serdes_reset_lost_words,8
-dispur_pcs_b0,cell_area_um2,4239.62
+dispur_pcs_b0,cell_area_um2,4366.91
 dispur_pcs_b0,core_area_um2,219452
 dispur_pcs_b0,die_area_um2,220404
-dispur_pcs_b0,excepted_endpoints,470
+dispur_pcs_b0,excepted_endpoints,460
 dispur_pcs_b0,exceptions,19
-dispur_pcs_b0,hold_slack_ns,0.002113
+dispur_pcs_b0,hold_slack_ns,0.002097
 dispur_pcs_b0,max_delays_ns,0.888889
 dispur_pcs_b0,period_ns,0.888889
-dispur_pcs_b0,power_mw,653.179
-dispur_pcs_b0,setup_slack_ns,0.017758
-dispur_pcs_b0,synth_cells,13927
-dispur_pcs_b0,timed_endpoints,31214
-dispur_pcs_b0,wire_length_um,333437
+dispur_pcs_b0,power_mw,655.212
+dispur_pcs_b0,setup_slack_ns,0.006318
+dispur_pcs_b0,synth_cells,13985
+dispur_pcs_b0,timed_endpoints,31198
+dispur_pcs_b0,wire_length_um,341599
 pcs_partition,bench_blocks_per_cycle,2.7776
 pcs_partition,bench_cycles,6478
 pcs_partition,bench_group_wait_100g_cycles,9

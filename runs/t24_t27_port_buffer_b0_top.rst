@@ -80,8 +80,8 @@ row as before.
 Run T25: the top's first B0 on T24
 ---------------------------------
 
-``make b0-top`` on T24's final database with P22's B0 views (B0 ECO 1,800 s or so, resize, threshold
-and finishing stages) ended within the change caps (0 added, 35 resized, 172 threshold swaps, 12
+``make b0-top`` on T24's final database with P22's B0 views (B0 ECO 2,022 s, resize 1,059 s,
+threshold 52 s, then finishing) ended within the change caps (0 added, 35 resized, 172 threshold swaps, 12
 moved of 32,217 cells). Its sign-off (``signoff run signoff/dispur_pcs_b0.toml -j 8 --record``)
 failed ``electrical`` at every corner and mode; it was stopped after that, before its DRC, and its
 figures are not the recorded ones::
@@ -157,3 +157,89 @@ Own checks on T26, with the sign-off's extraction:
 ``make handoff-a0`` wrote the A0 folders (``build/handoff/A0``) from P21 and T26.
 
 .. image:: img/dispur_pcs_t26_final.png
+
+Run T27: the top's B0 on T26
+----------------------------
+
+``make b0-top`` on T26's final database with P22's B0 views: B0 ECO 2,002 s, resize 1,300 s,
+threshold 47 s, finishing. The ECO split 13 long nets before its slew repair (net29061 was left,
+its midpoint inside ``u_part0``)::
+
+    net14617: 87.5 ps, 5 loads to 69.7 um; 3 far loads (setup 430.3 ps) on b0_split_0 at (102.16, 174.55) um
+    ...
+    b0 eco: 13 long nets split
+    b0 eco: 72 drivers of signal pins over 83.0 ps at SS
+    b0 eco functional again: setup 5.9 ps, hold 2.1 ps, 0 hold endpoints under 0, 0 signal pins over 85 ps
+    b0 eco: 24 new cells or cells on another footprint to place
+    b0 eco: 325 nets routed again
+    b0 eco: 0 routing violations left
+
+Its router went 2,792, 400, 263, 90, 54, 54, 26, 26, 3, 2, 2, 7, 2 and 0 violations; the resize
+stage (13 drivers, 184 nets routed again) 1,086, 111, 49, 21, 20, 20 and 0; the threshold stage made
+6 swaps. ``make b0-changes-top``: added 13, resized 40, threshold swaps 161, moved 10 of 32,217 cells
+(0.66% against the 4% cap, 0.03% moved against 2%).
+
+Sign-off of T27 (``signoff run signoff/dispur_pcs_b0.toml -j 8 --record``, commit 309c079's flow on
+the databases above, beside T26's sign-off)::
+
+    PASS  frozen       4 of 4 items passed, 115 s
+    PASS  electrical   13 of 13 items passed, 151 s
+    PASS  slack        36 of 36 items passed, 154 s
+    PASS  clocks       16 of 16 items passed, 797 s
+    OPEN  mutants      1 of 2 items passed, 1741 s
+    PASS  drc          3 of 3 items passed, 3272 s
+    SIGNOFF OPEN dispur_pcs_b0 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+Setup +6.3 ps at SS in ``func``, +101.1 ps in ``shift``; hold at FF with 10 ps of hold uncertainty
++2.13 ps in ``func`` and +2.10 ps in ``shift``; worst signal slew 83.8 ps at SS (``place16791/A``)
+against 85; core_clk port skew 39.0 ps; frozen clock tree, pins, pin order and outline 0 changes;
+sign-off's own change figures 13 cells added, 98 resized (``b0_cells_changed`` 111 against 1,247),
+10 moved; IR drop 1.67%; 32,230 cells, 4,366.9 um2; 655.2 mW. The mutant draw is the only open
+item, on the B0 level's ``tool:`` row. The run wrote its figures to ``runs/signoff.csv``.
+
+Own checks on T27 with its sign-off's extraction: ``make b0-check-scan-top`` passes (52 chains,
+154 s); ``b0-check-clock-slew-top`` passes (worst 51.6 ps at SS); ``b0-check-metrics-top`` fails on
+the hold-cell share only (13.32%, on its pending row; SLVT 3.31%). ``make handoff-b0`` wrote the B0
+folders from P22 and T27 after comparing both levels' pin order with A0's.
+
+Flat timing (``make check-flat-timing``, ``b0-check-flat-timing``)
+------------------------------------------------------------------
+
+The first flat timing of the new layout fails one path in ``shift`` at SS, at both revisions;
+every other corner and mode passes:
+
+.. list-table:: Flat timing, worst slack in ps (setup / hold)
+   :header-rows: 1
+
+   * - Corner and mode
+     - T26 (A0)
+     - T27 (B0 constraints)
+   * - ``func`` SS
+     - +12.4 / +19.4
+     - +12.8 / +14.6
+   * - ``shift`` SS
+     - **-10.6** / +22.5
+     - **-37.2** / +19.4
+   * - ``func`` FF
+     - +192.6 / +5.0
+     - see below
+   * - ``shift`` FF
+     - +317.4 / +6.1
+     - see below
+
+The path is the core reset in shift, where the constraints give ``core_rst_n`` 100 ps of input
+delay and bound it to every register by one core period::
+
+    core_rst_n (in)                                  109.3
+    ... 18 buffers of the top's reset net along the north strip
+    wire5702/Y (BUFx6f_ASAP7_75t_L)                  712.3
+    u_part0/input26144/Y (BUFx4_ASAP7_75t_R)         765.9
+    u_part0/place15087/Y (BUFx5_ASAP7_75t_L)         865.7
+    u_part0/core_reset_root/D                        869.3   required 858.7   slack -10.6
+
+Sign-off passes the same mode (+126.6 ps at A0), since it times the partitions as views, and
+they carry no arc for the reset in shift; the top's stages time them the same way and never see
+the path. On the previous layout (run T21) the flat path had +66.5 ps. In B0 the ECO's long-net
+split put ``b0_split_5`` on this net (net19938, whose far load read 97.7 ps at SS): it checked
+setup at the far loads in the functional mode, where the path has 100 ps more, and the buffer
+adds 26.6 ps to the shift path. Both misses are open, on the ``check-flat-timing`` pending row.
