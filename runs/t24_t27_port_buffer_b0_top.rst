@@ -222,10 +222,10 @@ every other corner and mode passes:
      - **-37.2** / +19.4
    * - ``func`` FF
      - +192.6 / +5.0
-     - see below
+     - +192.5 / +1.0
    * - ``shift`` FF
      - +317.4 / +6.1
-     - see below
+     - +312.0 / +1.1
 
 The path is the core reset in shift, where the constraints give ``core_rst_n`` 100 ps of input
 delay and bound it to every register by one core period::
@@ -243,3 +243,12 @@ the path. On the previous layout (run T21) the flat path had +66.5 ps. In B0 the
 split put ``b0_split_5`` on this net (net19938, whose far load read 97.7 ps at SS): it checked
 setup at the far loads in the functional mode, where the path has 100 ps more, and the buffer
 adds 26.6 ps to the shift path. Both misses are open, on the ``check-flat-timing`` pending row.
+The B0 hold figures at FF include B0's 10 ps of hold uncertainty (2,011 s for A0's four sessions
+on three threads, 1,904 s for B0's).
+
+A probe on T26's final database (not committed; OpenROAD with the shift constraints, the
+partition's SS view and sign-off's SS extraction) puts ``core_rst_n`` at ``u_part0/core_rst_n``
+717.2 ps after the clock (falling). The path's 18 buffers at SLVT in place of LVT and RVT, a
+threshold swap that keeps every wire, bring it to 593.5 ps, 124 ps earlier, which would leave the
+flat path about +113 ps at A0. No stage has been changed for it, since any change to the A0
+top means its A0 and B0 sign-offs again.

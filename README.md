@@ -57,7 +57,7 @@ T: top) or the testbench run on the same RTL. RTL freeze starts from commit 254d
 | throughput | 2.77 blocks per core cycle or more | 2.7776 (test=workload, P21's sign-off) | 2.7776 (P22) |
 | mutants | 26 of 30, 14 of 20 in control | partition 27 and 18 (P21); **top 24 and 19, open** (T26) | partition 27 and 18 (P22); **top 24 and 19, open** (T27) |
 | coverage | 90% of lines and branches | partition 98.4% / 97.3% (P21); top 98.5% / 97.5% (T26) | partition 98.4% / 97.3% (P22); top 98.5% / 97.5% (T27) |
-| flat timing | met at SS and FF in both modes | **top fails one path**: `func` setup +12.4 / +192.6 ps and hold +19.4 / +5.0 ps at SS / FF, `shift` setup **-10.6** / +317.4 ps and hold +22.5 / +6.1 ps (T26; the core reset into `u_part0`) | **top fails one path** with the B0 constraints: `func` setup +12.8 ps and hold +14.6 ps at SS, `shift` setup **-37.2** ps and hold +19.4 ps at SS (T27); FF in the run record |
+| flat timing | met at SS and FF in both modes | **top fails one path**: `func` setup +12.4 / +192.6 ps and hold +19.4 / +5.0 ps at SS / FF, `shift` setup **-10.6** / +317.4 ps and hold +22.5 / +6.1 ps (T26; the core reset into `u_part0`) | **top fails one path** with the B0 constraints: `func` setup +12.8 ps and hold +14.6 ps at SS, `shift` setup **-37.2** ps and hold +19.4 ps at SS, at FF `func` setup +192.5 ps and hold +1.0 ps, `shift` +312.0 and +1.1 ps with 10 ps of hold uncertainty (T27) |
 | power | none stated | partition 79.9 mW at TT on the workload (P21); top with its partitions 655.2 mW (T26) | partition 79.9 mW (P22); top 655.2 mW (T27) |
 
 On the new layout these are closed: the partition's sign-off in A0 (P21) and B0 (P22), the B0
@@ -100,7 +100,8 @@ figure and cause where it has one:
   arc for the reset in shift, and passes the mode; the flow's stages do not see the path either.
   In B0 the long-net split put a buffer on that net after judging setup at its far loads in the
   functional mode only (`runs/t24_t27_port_buffer_b0_top.rst`). Not mended: a fix needs the
-  top's A0 and B0 stages and sign-offs again.
+  top's A0 and B0 stages and sign-offs again. A probe of T26 puts the 18 buffers of the path at
+  SLVT 124 ps earlier at `u_part0`'s pin, a swap that keeps every wire.
 - Release 1.0 and its tag wait for one `make signoff` from a clean checkout on the present RTL;
   run R1, on commit 3037f6f, was of the previous RTL and was not finished.
 
