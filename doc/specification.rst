@@ -1209,8 +1209,14 @@ placement parasitics, so the stage reads the extraction (on the top's clock-tree
 and its reversal moved a leaf's clock arrival by 3 ps under the placement estimate and by none
 with the same estimate read back from a SPEF file).
 
+At the top, a port buffer stage (``5_4_move``, ``flow/port_buffer_eco.tcl``) follows the resize
+stage: it moves the AHB clock port's buffer to the bend of its route and each tree buffer over 83 ps
+at its input at SS toward its driver (section Clock distribution), legalizes only those cells and
+routes only their nets again, with the resize stage's M1 and M2 and access-pin rules; the stages
+after it read its extraction.
+
 Ahead of the threshold stage, the clock slew stage (``5_4_clock``, ``flow/clock_slew_eco.tcl``)
-times the design at SS on the resize stage's extraction, and moves the driver of each clock pin over
+times the design at SS on the extraction before it, and moves the driver of each clock pin over
 55 ps to a faster threshold of the same cell: at the top every pin of a clock net, in the partition
 the registers' and macros' clock pins, which the 60 ps limit covers, so that the partition's tree
 keeps its buffers as the tree stage built them. The same stage holds the port registers (endpoints

@@ -142,13 +142,13 @@ SIGNOFF PASS at every level signs the design off. `make model` also needs Rumur 
 | `make place-partition`, `make place-top` | synthesis, floorplan, power grid and placement of each level, with a database per stage |
 | `make cts-partition`, `global-route-partition`, `route-partition`, `eco-partition`, `resize-partition`, `clock-partition`, `vt-partition`, `final-partition` | clock tree and repair, global routing with a tie cell per constant pin, input port buffers, a buffer on each output port that logic or a distant cell drives, and repair, detailed routing, the routed-database ECO (on the extracted wires: any port buffer or tie still missing, slew repair, setup repair at SS with a 25 ps margin, hold repair at FF), then on the ECO's extraction the top's three last stages (a stronger driver, or for a hold cell a faster threshold or a buffer, for any pin over 105 ps; threshold swaps of clock drivers for register clock pins over 55 ps and for port registers more than 4.5% of the period from their mean arrival at SS; hold and slew threshold swaps), then filler, netlist, extraction and GDS (`build/pcs_partition/6_final.gds`); the grid stage (`floorplan-partition`) builds the four extra M5 straps of each supply over each macro |
 | `make final-views-partition` | LEF abstract and Liberty at SS, TT and FF of the routed partition, one corner a session |
-| `make cts-top`, `global-route-top`, `route-top`, `eco-top`, `resize-top`, `vt-top`, `final-top` | the same stages for the top, the tree, routing and first ECO on the partition's global-route views (`TREE_VIEWS`) and the rest on its final views (`TOP_VIEWS`); the clock-tree stage ends with a repair in the shift constraints; the grid stage respaces the V6 cuts of its via stacks; `eco-top` runs two ECOs, the first routing every net again, the second, on the first one's extraction, routing every wire again from the guides, each with its router stopped at the 45th iteration and one mending round that moves the cells at what it leaves (`flow/drc_mend.tcl`); `resize-top` upsizes the driver of any pin still over 105 ps of slew and routes only its nets again; `clock-top` moves the driver of any clock pin over 55 ps at SS to a faster threshold, and the clock driver of any port register more than 4.5% of the period from the port registers' mean arrival to another threshold; `vt-top` then mends hold in both modes and slew by threshold swaps alone, on the resize stage's extraction, with no wire routed again |
+| `make cts-top`, `global-route-top`, `route-top`, `eco-top`, `resize-top`, `move-top`, `clock-top`, `vt-top`, `final-top` | the same stages for the top, the tree, routing and first ECO on the partition's global-route views (`TREE_VIEWS`) and the rest on its final views (`TOP_VIEWS`); the clock-tree stage ends with a repair in the shift constraints; the grid stage respaces the V6 cuts of its via stacks; `eco-top` runs two ECOs, the first routing every net again, the second, on the first one's extraction, routing every wire again from the guides, each with its router stopped at the 45th iteration and one mending round that moves the cells at what it leaves (`flow/drc_mend.tcl`); `resize-top` upsizes the driver of any pin still over 105 ps of slew and routes only its nets again; `move-top` moves the AHB clock port's buffer to the bend of its route and any tree buffer over 83 ps at its input toward its driver, and routes only their nets again; `clock-top` moves the driver of any clock pin over 55 ps at SS to a faster threshold, and the clock driver of any port register more than 4.5% of the period from the port registers' mean arrival to another threshold, then the buffers above it where that is not enough; `vt-top` then mends hold in both modes and slew by threshold swaps alone, on the resize stage's extraction, with no wire routed again |
 | `make signoff` | the whole build from a clean checkout (A0 of both levels to GDS with their ECOs, the top's tree and routing beside the partition's routing, the partition's B0 ECO beside the top's last A0 stages, then the top's B0 ECO), then the sign-off of every level and the project's checks (`check-sim`, `check-layout`, `b0-checks`) in three groups run side by side (logs in `build/signoff_steps`); more than one eight-hour session, since the top's first ECO alone takes about three hours, so a stopped build is started again with the same command and resumes at its first unfinished stage |
 | `signoff run signoff/pcs_partition.toml`, `signoff run signoff/dispur_pcs.toml` | the full sign-off of each level |
 | `make check-sim` | own simulation checks: scan shift through every chain at both levels, four-state reset check, ingress-to-FIFO latency, and the proofs of two surviving mutants, each with a self-test |
 | `make check-layout` | own layout checks: flat timing across the levels in sta, clock pin transition at SS on sign-off's extraction, SLVT and hold-buffer shares, utilization, aspect, channels and the B0 forecast, each with a self-test |
 | `make handoff` | the A0 and B0 views of both levels under `build/handoff/A0` and `B0`: GDS, netlists with and without supplies, LEF, Liberty at SS, TT and FF, SPEF, the SDC of each mode and the pin order table |
-| `make b0-partition`, `make b0-top` | the B0 ECO of each level on its final A0 database, with finishing, views and the change counts against A0; at the top the ECO is followed by the A0 top's resize and threshold stages on its own extraction, under the B0 constraints |
+| `make b0-partition`, `make b0-top` | the B0 ECO of each level on its final A0 database, with finishing, views and the change counts against A0; at the top the ECO first gives the far loads of a long net over the limit a buffer, and is followed by the A0 top's resize and threshold stages on its own extraction, under the B0 constraints |
 | `signoff run signoff/pcs_partition_b0.toml`, `signoff run signoff/dispur_pcs_b0.toml` | the full sign-off of each B0 level, with a frozen table on the A0 database and goals on the change counts |
 | `make b0-checks` | the own checks on B0: metrics and forecast, clock pin transition at SS, scan shift and flat timing under the B0 constraints |
 | `make model` | the Murphi models (outside CI) |
