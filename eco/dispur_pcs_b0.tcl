@@ -6,6 +6,7 @@ source $flow_dir/repair.tcl
 source $flow_dir/wire_search.tcl
 source $flow_dir/b0_repair.tcl
 source $flow_dir/drc_mend.tcl
+source $flow_dir/reset_budget.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
 set output $::env(ECO_OUTPUT)
@@ -26,6 +27,42 @@ set slew_target 80.0
 set setup_guard 15.0
 set setup_floor [expr {min($setup_guard, [b0_worst max] - 0.05)}]
 puts "b0 eco: hold target $hold_target ps at FF, pins over $slew_limit ps driven to $slew_target ps at SS, setup floor $setup_floor ps"
+
+# Shift as the flow's swap stage times it: test_mode and the registers' scan enables at 1, the
+# resets at 100 ps of input delay and the scan ports timed. The last station's east gate enable
+# is taken off its tie while in shift, since the timer stops that gate's clock with the enable
+# tied low or held at 1, and its 32 registers would go untimed (run T15's sign-off miss).
+proc b0_enter_shift {} {
+    global east_enable east_enable_net
+    set_case_analysis 1 [get_ports test_mode]
+    hold_register_scan_enables
+    set east_enable [sta::sta_to_db_pin [get_pins {g_column[7].u_station.u_east_gate.u_cell/ENA}]]
+    set east_enable_net [$east_enable getNet]
+    $east_enable disconnect
+    set_input_delay -clock core_clk -max 100 [get_ports core_rst_n]
+    set_input_delay -clock serdes_clk -max 100 [get_ports serdes_rst_n]
+    unset_path_exceptions -from [get_ports scan_in*]
+    unset_path_exceptions -to [get_ports scan_out*]
+}
+proc b0_leave_shift {} {
+    global east_enable east_enable_net
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+    set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+    set_input_delay -clock serdes_clk 0 [get_ports serdes_rst_n]
+    $east_enable connect $east_enable_net
+    release_register_scan_enables
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Shift's own floor, and the partitions' reset budget (flow/reset_budget.tcl), which the views do
+# not time: no change may take either under what A0 left, or under the guard and zero.
+b0_enter_shift
+set shift_setup_floor [expr {min($setup_guard, [b0_worst max] - 0.05)}]
+set reset_floor [expr {min(0.0, [report_reset_budgets 100] - 0.05)}]
+b0_leave_shift
+puts "b0 eco: shift setup floor $shift_setup_floor ps, reset budget floor $reset_floor ps"
 
 # The incremental global route starts before any edit, so that it sees the new cells.
 global_route -start_incremental
@@ -130,45 +167,93 @@ proc b0_split_long_nets {limit span setup_floor} {
             $name $slew [llength $loads] [ord::dbu_to_microns $reach] [llength $far] $setup $buffer_name \
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         lappend ::b0_changes [list [get_cells $buffer_name] "" [$master getName] "far loads of $name"]
+        lappend ::b0_splits [list $buffer_name [lmap load $far {get_full_name [lindex $load 0]}]]
         incr count
     }
     puts "b0 eco: $count long nets split"
 }
 
+# A split is taken back where shift, timed after all of them, leaves setup at its far loads under
+# split_setup, or where a partition reset pin in its fan-out arrives after its budget (under the
+# floor). In run T27 the split of net19938, on the core reset's net along the north strip, had
+# checked setup only in the functional mode and added 26.6 ps to the reset path into u_part0.
+proc b0_undo_split {buffer_name} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst $buffer_name]
+    set in_net [[$buffer findITerm A] getNet]
+    set far_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$far_net getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    set kept {}
+    foreach change $::b0_changes {
+        if {[get_full_name [lindex $change 0]] ne $buffer_name} {
+            lappend kept $change
+        }
+    }
+    set ::b0_changes $kept
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $far_net
+}
+proc b0_check_splits_in_shift {split_setup reset_floor} {
+    b0_enter_shift
+    set kept 0
+    foreach split $::b0_splits {
+        lassign $split buffer_name far_pins
+        set setup 1e6
+        foreach pin $far_pins {
+            set setup [expr {min($setup, [b0_pin_slack [get_pins $pin] max])}]
+        }
+        set reset 1e6
+        set margins {}
+        foreach row [reset_budget_pins 100] {
+            dict set margins [get_full_name [lindex $row 0]] [lindex $row 4]
+        }
+        foreach end [all_fanout -from [get_pins $buffer_name/Y] -endpoints_only -flat] {
+            set end_name [get_full_name $end]
+            if {[dict exists $margins $end_name]} {
+                set reset [expr {min($reset, [dict get $margins $end_name])}]
+            }
+        }
+        if {$setup < $split_setup || $reset < $reset_floor} {
+            puts [format "  %s: shift setup %.1f ps at its far loads, reset budget margin %.1f ps in its fan-out, taken back" \
+                $buffer_name $setup $reset]
+            b0_undo_split $buffer_name
+        } else {
+            puts [format "  %s: shift setup %.1f ps at its far loads, reset budget margin %s in its fan-out, kept" \
+                $buffer_name $setup [expr {$reset == 1e6 ? "none" : [format "%.1f ps" $reset]}]]
+            incr kept
+        }
+    }
+    b0_leave_shift
+    puts "b0 eco: $kept of [llength $::b0_splits] splits kept after the shift check"
+}
+
 # functional mode: long nets, slew, hold by swaps, then hold cells
+set ::b0_splits {}
 b0_split_long_nets $slew_limit $split_span $split_setup
+b0_check_splits_in_shift $split_setup $reset_floor
 b0_mend_slew $slew_limit $slew_target $hold_target 1
 b0_mend_hold_by_swaps func $hold_target $setup_guard $setup_floor
 b0_hold_buffers func $hold_target 2
 b0_report "functional"
 
-# Shift as the flow's swap stage times it: test_mode and the registers' scan enables at 1, the
-# resets at 100 ps of input delay and the scan ports timed. The last station's east gate enable
-# is taken off its tie for this pass, since the timer stops that gate's clock with the enable
-# tied low or held at 1, and its 32 registers would go untimed (run T15's sign-off miss).
 puts "b0 eco: shift mode"
-set_case_analysis 1 [get_ports test_mode]
-hold_register_scan_enables
-set east_enable [sta::sta_to_db_pin [get_pins {g_column[7].u_station.u_east_gate.u_cell/ENA}]]
-set east_enable_net [$east_enable getNet]
-$east_enable disconnect
-set_input_delay -clock core_clk -max 100 [get_ports core_rst_n]
-set_input_delay -clock serdes_clk -max 100 [get_ports serdes_rst_n]
-unset_path_exceptions -from [get_ports scan_in*]
-unset_path_exceptions -to [get_ports scan_out*]
+b0_enter_shift
 b0_report "A0 database, shift"
-b0_mend_hold_by_swaps shift $hold_target $setup_guard -1e6
+b0_mend_hold_by_swaps shift $hold_target $setup_guard $shift_setup_floor
 b0_hold_buffers shift $hold_target 2
 b0_report "shift"
-
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
-set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_input_delay -clock serdes_clk 0 [get_ports serdes_rst_n]
-$east_enable connect $east_enable_net
-release_register_scan_enables
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+set reset_margin [report_reset_budgets 100]
+if {$reset_margin < $reset_floor} {
+    error "b0 eco: reset budget margin $reset_margin ps in shift after the shift pass, floor $reset_floor ps"
+}
+if {[b0_worst max] < $shift_setup_floor} {
+    error "b0 eco: shift setup [b0_worst max] ps after the shift pass, floor $shift_setup_floor ps"
+}
+b0_leave_shift
 b0_report "functional again"
 if {[b0_worst max] < $setup_floor} {
     error "b0 eco: functional setup [b0_worst max] ps after the shift pass, floor $setup_floor ps"

@@ -6,6 +6,11 @@ source $flow_dir/repair.tcl
 source $flow_dir/wire_search.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
+# The top holds the partitions' reset pins to their shift budget (flow/reset_budget.tcl).
+set reset_budget [expr {[info exists ::env(RESET_PATHS)] && $::env(RESET_PATHS) ne ""}]
+if {$reset_budget} {
+    source $flow_dir/reset_budget.tcl
+}
 
 # Drivers of pins over the slew limit on the last ECO's extracted wires are upsized, and only
 # their nets, and the nets under the new cells on M1 and M2, are routed again. Run T15's
@@ -33,6 +38,9 @@ read_spef -corner FF $result_dir/$eco_input.spef
 set block [ord::get_db_block]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+if {$reset_budget} {
+    report_reset_budgets 0
+}
 
 # same function and threshold, other drive strengths, weakest first; for a hold cell, the same
 # cell at faster thresholds, then buffers at its threshold
@@ -104,8 +112,9 @@ foreach net [$block getNets] {
 }
 
 # Each driver takes the first candidate that meets the target, or else the one with the least
-# slew, among those that keep hold through the driver at its target and setup at the guard (or
-# at what it was, where that was less).
+# slew, among those that keep hold through the driver at its target, setup at the guard (or at
+# what it was, where that was less) and, at the top, the partitions' reset pins within their
+# budget (or at what they had, where they were over it).
 proc pin_slack {pin kind} {
     set value [get_property $pin [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
     if {![string is double -strict $value] || abs($value) > 1e6} {
@@ -119,6 +128,9 @@ dict for {out_name out_pin} $drivers {
     set master [get_property $inst ref_name]
     set before [load_slew $out_pin]
     set setup_floor [expr {min($setup_guard, [pin_slack $out_pin max])}]
+    if {$reset_budget} {
+        set reset_floor [expr {min(0.0, [reset_budget_slack 0])}]
+    }
     set chosen ""
     set chosen_slew $before
     foreach candidate [stronger_masters $master] {
@@ -128,6 +140,11 @@ dict for {out_name out_pin} $drivers {
         set setup [pin_slack $out_pin max]
         puts [format "    %s as %s: %.1f ps, hold %.1f ps, setup %.1f ps" [get_full_name $inst] $candidate $slew $hold $setup]
         if {$hold < $hold_target || $setup < $setup_floor} continue
+        if {$reset_budget && [reset_budget_slack 0] < $reset_floor} {
+            puts [format "    %s as %s: reset budget margin %.1f ps, under %.1f ps" [get_full_name $inst] $candidate \
+                [reset_budget_slack 0] $reset_floor]
+            continue
+        }
         if {$slew < $chosen_slew} {
             set chosen $candidate
             set chosen_slew $slew

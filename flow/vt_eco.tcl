@@ -4,6 +4,11 @@ source $flow_dir/$::env(LEVEL)_settings.tcl
 source $flow_dir/repair.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
+# The top holds the partitions' reset pins to their shift budget (flow/reset_budget.tcl).
+set reset_budget [expr {[info exists ::env(RESET_PATHS)] && $::env(RESET_PATHS) ne ""}]
+if {$reset_budget} {
+    source $flow_dir/reset_budget.tcl
+}
 
 # Threshold swaps on the routed top, after the last routing. A swap keeps the cell's footprint
 # and pins, so no wire moves and the extracted wires stay valid. Each routing of the top's wires
@@ -248,6 +253,62 @@ proc mend_setup {} {
     puts [format "vt eco setup: %d of %d endpoints at or over %.1f ps, worst %.1f ps" $mended [llength $endpoints] $setup_target [worst_slack max]]
 }
 
+# Reset budget: the cells from a reset port to a partition pin that arrives after its budget go
+# to a faster threshold, port side first, where the pin's arrival falls and hold through the
+# cell keeps its target (or what it had). The reset nets carry no hold check of their own, but
+# their cells may share pins with paths that do.
+proc mend_reset_budget {input_delay} {
+    global faster hold_target
+    set rows [reset_budget_pins $input_delay]
+    set count 0
+    foreach row $rows {
+        lassign $row pin port arrival budget margin
+        if {$margin >= 0} continue
+        incr count
+        set arrival [reset_pin_arrival $pin]
+        set path_end [lindex [find_timing_paths -from [get_ports $port] -to $pin -path_delay max -group_path_count 1] 0]
+        set cells {}
+        foreach point [get_property $path_end points] {
+            set point_pin [get_property $point pin]
+            if {[get_property $point_pin direction] ne "output"} continue
+            set inst [get_cells -quiet -of_objects $point_pin]
+            if {[llength $inst] == 0} continue
+            lappend cells $inst
+        }
+        puts [format "  %s: %.1f ps against %.1f ps, %d cells on its path" [get_full_name $pin] $arrival $budget [llength $cells]]
+        foreach inst $cells {
+            set inst_name [get_full_name $inst]
+            set master [master_of $inst]
+            set vt [vt_of $master]
+            if {$vt eq "" || [string match ICG* $master] || [string match "clkbuf*" $inst_name] || [string match "clkload*" $inst_name]} continue
+            while {[set next [dict get $faster $vt]] ne $vt} {
+                set target [with_vt $master $next]
+                if {[[ord::get_db] findMaster $target] eq "NULL"} break
+                set hold_before [cell_hold_floor $inst]
+                set worst_hold [worst_slack min]
+                swap_cell $inst $target "reset budget [get_full_name $pin]"
+                set new_arrival [reset_pin_arrival $pin]
+                if {$new_arrival >= $arrival - 0.1 || [cell_hold_floor $inst] < min($hold_before, $hold_target)
+                        || [worst_slack min] < min($worst_hold, 0.0)} {
+                    unswap_last
+                    break
+                }
+                puts [format "    %s %s to %s: %.1f to %.1f ps" $inst_name $master $target $arrival $new_arrival]
+                set arrival $new_arrival
+                set master $target
+                set vt $next
+                if {$arrival <= $budget} break
+            }
+            if {$arrival <= $budget} break
+        }
+        if {$arrival > $budget} {
+            puts [format "  %s left at %.1f ps against %.1f ps" [get_full_name $pin] $arrival $budget]
+        }
+    }
+    puts "vt eco: $count partition reset pins over their budget"
+    return [report_reset_budgets $input_delay]
+}
+
 # slew: drivers of pins over the limit to a faster threshold
 proc mend_slew {} {
     global slew_limit hold_target faster
@@ -292,6 +353,9 @@ puts "vt eco: functional mode"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 mend_setup
+if {$reset_budget} {
+    mend_reset_budget 0
+}
 set setup_start [worst_slack max]
 proc setup_floor {} {
     global setup_start setup_guard
@@ -323,6 +387,9 @@ if {$::env(LEVEL) eq "top"} {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     set before_shift $swap_count
+    if {$reset_budget} {
+        mend_reset_budget 100
+    }
     mend_hold shift
     report_worst_slack -min -digits 1
     set_false_path -from [get_ports scan_in*]
@@ -361,6 +428,10 @@ if {$::env(LEVEL) eq "top"} {
     }
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
+}
+
+if {$reset_budget} {
+    report_reset_budgets 0
 }
 
 set out [open $report_dir/${eco_output}.swaps.txt w]

@@ -75,15 +75,27 @@ b0-views-partition: $(B0_VIEWS)/pcs_partition.lef
 b0-partition: $(B0_PARTITION)/6_final.gds $(B0_VIEWS)/pcs_partition.lef
 	@$(MAKE) --no-print-directory b0-changes-partition
 
+# the B0 partition's own part of each reset path in shift, for the top's reset budget
+$(B0_PARTITION)/reset_paths.hash: FORCE $(B0_PARTITION)/6_final.odb
+	$(call content_hash,$(B0_PARTITION)/6_final.odb $(B0_PARTITION)/6_final.spef flow/partition_reset_path.tcl \
+	    constraints/pcs_partition.b0.shift.sdc flow/kit.tcl)
+$(B0_PARTITION)/reset_paths.txt: $(B0_PARTITION)/reset_paths.hash
+	$(call run_stage,$(B0_PARTITION)/logs/reset_paths.log,env $(B0_PARTITION_ENV) PATH_SOURCE=6_final \
+	    PATH_SPEF=$(B0_PARTITION)/6_final.spef SHIFT_SDC_FILE=constraints/pcs_partition.b0.shift.sdc RESET_PATHS=$@ \
+	    openroad -no_init -no_splash -exit flow/partition_reset_path.tcl)
+	@grep "^partition reset path" $(B0_PARTITION)/logs/reset_paths.log
+
 # top, on the partition's B0 views and GDS
-$(B0_TOP)/eco.hash: FORCE $(B0_VIEWS)/pcs_partition.lef
+$(B0_TOP)/eco.hash: FORCE $(B0_VIEWS)/pcs_partition.lef $(B0_PARTITION)/reset_paths.txt
 	$(call content_hash,$(B0_A0_TOP)/6_final.odb $(B0_A0_TOP)/6_final.spef $(B0_VIEWS)/pcs_partition_SS.lib \
-	    $(B0_VIEWS)/pcs_partition_FF.lib eco/dispur_pcs_b0.tcl flow/b0_repair.tcl flow/drc_mend.tcl flow/wire_search.tcl flow/top_routing.tcl \
+	    $(B0_VIEWS)/pcs_partition_FF.lib $(B0_PARTITION)/reset_paths.txt flow/reset_budget.tcl \
+	    eco/dispur_pcs_b0.tcl flow/b0_repair.tcl flow/drc_mend.tcl flow/wire_search.tcl flow/top_routing.tcl \
 	    $(B0_TOP_SDC) flow/kit.tcl flow/top_settings.tcl flow/repair.tcl)
 $(B0_TOP)/5_6_b0.odb: $(B0_TOP)/eco.hash
 	$(b0_memory_check)
 	$(call run_stage,$(B0_TOP)/logs/5_6_b0.log,env $(B0_TOP_ENV) ECO_START=$(B0_A0_TOP)/6_final.odb \
-	    ECO_SPEF=$(B0_A0_TOP)/6_final.spef ECO_OUTPUT=5_6_b0 openroad -no_init -no_splash -exit eco/dispur_pcs_b0.tcl)
+	    ECO_SPEF=$(B0_A0_TOP)/6_final.spef ECO_OUTPUT=5_6_b0 RESET_PATHS=$(B0_PARTITION)/reset_paths.txt \
+	    openroad -no_init -no_splash -exit eco/dispur_pcs_b0.tcl)
 	@grep -E "^b0 eco [^ ]+:|^b0 eco: [0-9]" $(B0_TOP)/logs/5_6_b0.log
 b0-top-eco: $(B0_TOP)/5_6_b0.odb
 
@@ -99,13 +111,15 @@ $(B0_TOP)/5_6_b0.spef: $(B0_TOP)/extract_eco.hash
 	$(call run_stage,$(B0_TOP)/logs/5_6_extract.log,env $(B0_TOP_ENV) EXTRACT_DB=5_6_b0 \
 	    openroad -no_init -no_splash -exit flow/extract.tcl)
 
-$(B0_TOP)/resize.hash: FORCE $(B0_TOP)/5_6_b0.odb $(B0_TOP)/5_6_b0.spef
+$(B0_TOP)/resize.hash: FORCE $(B0_TOP)/5_6_b0.odb $(B0_TOP)/5_6_b0.spef $(B0_PARTITION)/reset_paths.txt
 	$(call content_hash,$(B0_TOP)/5_6_b0.odb $(B0_TOP)/5_6_b0.spef $(B0_VIEWS)/pcs_partition_SS.lib \
-	    $(B0_VIEWS)/pcs_partition_FF.lib flow/resize_eco.tcl flow/wire_search.tcl flow/top_routing.tcl \
+	    $(B0_VIEWS)/pcs_partition_FF.lib $(B0_PARTITION)/reset_paths.txt flow/resize_eco.tcl flow/reset_budget.tcl \
+	    flow/wire_search.tcl flow/top_routing.tcl \
 	    $(B0_TOP_SDC) flow/kit.tcl flow/top_settings.tcl flow/repair.tcl)
 $(B0_TOP)/5_7_b0_resize.odb: $(B0_TOP)/resize.hash
 	$(call run_stage,$(B0_TOP)/logs/5_7_b0_resize.log,env $(B0_TOP_ENV) ECO_INPUT=5_6_b0 ECO_OUTPUT=5_7_b0_resize \
-	    RESIZE_SLEW_LIMIT_PS=83 RESIZE_SLEW_TARGET_PS=75 openroad -no_init -no_splash -exit flow/resize_eco.tcl)
+	    RESIZE_SLEW_LIMIT_PS=83 RESIZE_SLEW_TARGET_PS=75 RESET_PATHS=$(B0_PARTITION)/reset_paths.txt \
+	    openroad -no_init -no_splash -exit flow/resize_eco.tcl)
 	@grep "^resize eco" $(B0_TOP)/logs/5_7_b0_resize.log
 
 $(B0_TOP)/extract_resize.hash: FORCE $(B0_TOP)/5_7_b0_resize.odb
@@ -114,12 +128,14 @@ $(B0_TOP)/5_7_b0_resize.spef: $(B0_TOP)/extract_resize.hash
 	$(call run_stage,$(B0_TOP)/logs/5_7_extract.log,env $(B0_TOP_ENV) EXTRACT_DB=5_7_b0_resize \
 	    openroad -no_init -no_splash -exit flow/extract.tcl)
 
-$(B0_TOP)/vt.hash: FORCE $(B0_TOP)/5_7_b0_resize.odb $(B0_TOP)/5_7_b0_resize.spef
+$(B0_TOP)/vt.hash: FORCE $(B0_TOP)/5_7_b0_resize.odb $(B0_TOP)/5_7_b0_resize.spef $(B0_PARTITION)/reset_paths.txt
 	$(call content_hash,$(B0_TOP)/5_7_b0_resize.odb $(B0_TOP)/5_7_b0_resize.spef $(B0_VIEWS)/pcs_partition_SS.lib \
-	    $(B0_VIEWS)/pcs_partition_FF.lib flow/vt_eco.tcl $(B0_TOP_SDC) flow/kit.tcl flow/top_settings.tcl flow/repair.tcl)
+	    $(B0_VIEWS)/pcs_partition_FF.lib $(B0_PARTITION)/reset_paths.txt flow/vt_eco.tcl flow/reset_budget.tcl \
+	    $(B0_TOP_SDC) flow/kit.tcl flow/top_settings.tcl flow/repair.tcl)
 $(B0_TOP)/5_8_b0_vt.odb: $(B0_TOP)/vt.hash
 	$(call run_stage,$(B0_TOP)/logs/5_8_b0_vt.log,env $(B0_TOP_ENV) ECO_INPUT=5_7_b0_resize ECO_OUTPUT=5_8_b0_vt \
-	    VT_SLEW_LIMIT_PS=83 VT_HOLD_TARGET_PS=2 openroad -no_init -no_splash -exit flow/vt_eco.tcl)
+	    VT_SLEW_LIMIT_PS=83 VT_HOLD_TARGET_PS=2 RESET_PATHS=$(B0_PARTITION)/reset_paths.txt \
+	    openroad -no_init -no_splash -exit flow/vt_eco.tcl)
 	@grep "^vt eco" $(B0_TOP)/logs/5_8_b0_vt.log
 
 $(B0_TOP)/final.hash: FORCE $(B0_TOP)/5_8_b0_vt.odb $(B0_PARTITION)/6_final.gds

@@ -37,7 +37,7 @@ define run_stage
 	else tail -30 $(1); echo "  failed, see $(1)"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: FORCE kit eco-partition resize-partition clock-partition vt-partition eco-top resize-top move-top clock-top vt-top grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
+.PHONY: FORCE kit eco-partition resize-partition clock-partition vt-partition eco-top resize-top move-top clock-top hold-top vt-top reset-paths-partition grt-views-partition power-sources-top cts-top global-route-top route-top final-top final-views-partition cts-partition global-route-partition route-partition final-partition synth-partition synth-partition-modules partition-view views-partition floorplan-top global-place-top floorplan-partition global-place-partition place-partition \
 	early-partition check-floorplan-partition ci-flow synth-top place-top early-top check-floorplan-top
 
 # run-time copy of the kit's Liberty, uncompressed
@@ -236,6 +236,18 @@ $(PARTITION)/final_views/pcs_partition.lef: $(PARTITION)/final_views.hash
 	done
 final-views-partition: $(PARTITION)/final_views/pcs_partition.lef
 
+# The partition's own part of each reset path in shift, from its pin to its worst reset register,
+# which the top's late stages leave to it (flow/partition_reset_path.tcl, flow/reset_budget.tcl).
+$(PARTITION)/reset_paths.hash: FORCE $(PARTITION)/6_final.odb
+	$(call content_hash,$(PARTITION)/6_final.odb $(PARTITION)/6_final.spef flow/partition_reset_path.tcl \
+	    constraints/pcs_partition.shift.sdc flow/kit.tcl)
+$(PARTITION)/reset_paths.txt: $(PARTITION)/reset_paths.hash
+	$(call run_stage,$(PARTITION)/logs/reset_paths.log,env $(PARTITION_ENV) PATH_SOURCE=6_final \
+	    PATH_SPEF=$(PARTITION)/6_final.spef SHIFT_SDC_FILE=constraints/pcs_partition.shift.sdc RESET_PATHS=$@ \
+	    openroad -no_init -no_splash -exit flow/partition_reset_path.tcl)
+	@grep "^partition reset path" $(PARTITION)/logs/reset_paths.log
+reset-paths-partition: $(PARTITION)/reset_paths.txt
+
 # views from the globally routed partition, which let the top's tree and routing start while
 # the partition is in detailed routing (make ... TOP_VIEWS=$(PARTITION)/grt_views)
 $(PARTITION)/grt_views.hash: FORCE $(PARTITION)/5_1_grt.odb
@@ -366,12 +378,13 @@ $(TOP)/extract_eco2.hash: FORCE $(TOP)/5_4_eco.odb
 $(TOP)/5_4_eco.spef: $(TOP)/extract_eco2.hash
 	$(call run_stage,$(TOP)/logs/5_4_extract.log,env $(TOP_LATE_ENV) EXTRACT_DB=5_4_eco openroad -no_init -no_splash -exit flow/extract.tcl)
 
-$(TOP)/resize.hash: FORCE $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef
-	$(call content_hash,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
-	    $(TOP_VIEWS)/pcs_partition_FF.lib flow/resize_eco.tcl flow/wire_search.tcl flow/top_routing.tcl $(TOP_LATE_COMMON))
+$(TOP)/resize.hash: FORCE $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(PARTITION)/reset_paths.txt
+	$(call content_hash,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(PARTITION)/reset_paths.txt $(TOP_VIEWS)/pcs_partition_SS.lib \
+	    $(TOP_VIEWS)/pcs_partition_FF.lib flow/resize_eco.tcl flow/reset_budget.tcl flow/wire_search.tcl flow/top_routing.tcl \
+	    $(TOP_LATE_COMMON))
 $(TOP)/5_4_resize.odb: $(TOP)/resize.hash
 	$(call run_stage,$(TOP)/logs/5_4_resize.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_eco ECO_OUTPUT=5_4_resize \
-	    openroad -no_init -no_splash -exit flow/resize_eco.tcl)
+	    RESET_PATHS=$(PARTITION)/reset_paths.txt openroad -no_init -no_splash -exit flow/resize_eco.tcl)
 	@grep "^resize eco" $(TOP)/logs/5_4_resize.log
 resize-top: $(TOP)/5_4_resize.odb
 
@@ -410,12 +423,29 @@ $(TOP)/5_4_clock.odb: $(TOP)/clock.hash
 	@grep "^clock slew eco" $(TOP)/logs/5_4_clock.log
 clock-top: $(TOP)/5_4_clock.odb
 
-$(TOP)/vt.hash: FORCE $(TOP)/5_4_clock.odb $(TOP)/5_4_move.spef
+# Hold cells shorter where their paths keep the target, with their nets routed again
+# (flow/hold_recovery_eco.tcl).
+$(TOP)/hold.hash: FORCE $(TOP)/5_4_clock.odb $(TOP)/5_4_move.spef
 	$(call content_hash,$(TOP)/5_4_clock.odb $(TOP)/5_4_move.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
-	    $(TOP_VIEWS)/pcs_partition_FF.lib flow/vt_eco.tcl $(TOP_LATE_COMMON))
+	    $(TOP_VIEWS)/pcs_partition_FF.lib flow/hold_recovery_eco.tcl flow/wire_search.tcl flow/top_routing.tcl $(TOP_LATE_COMMON))
+$(TOP)/5_4_hold.odb: $(TOP)/hold.hash
+	$(call run_stage,$(TOP)/logs/5_4_hold.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_clock ECO_OUTPUT=5_4_hold \
+	    ECO_SPEF=5_4_move openroad -no_init -no_splash -exit flow/hold_recovery_eco.tcl)
+	@grep "^hold recovery eco" $(TOP)/logs/5_4_hold.log
+hold-top: $(TOP)/5_4_hold.odb
+
+$(TOP)/extract_hold.hash: FORCE $(TOP)/5_4_hold.odb
+	$(call content_hash,$(TOP)/5_4_hold.odb flow/extract.tcl flow/kit.tcl)
+$(TOP)/5_4_hold.spef: $(TOP)/extract_hold.hash
+	$(call run_stage,$(TOP)/logs/5_4_hold_extract.log,env $(TOP_LATE_ENV) EXTRACT_DB=5_4_hold openroad -no_init -no_splash -exit flow/extract.tcl)
+
+# Threshold swaps, the partitions' reset budget among their targets (flow/reset_budget.tcl).
+$(TOP)/vt.hash: FORCE $(TOP)/5_4_hold.odb $(TOP)/5_4_hold.spef $(PARTITION)/reset_paths.txt
+	$(call content_hash,$(TOP)/5_4_hold.odb $(TOP)/5_4_hold.spef $(PARTITION)/reset_paths.txt $(TOP_VIEWS)/pcs_partition_SS.lib \
+	    $(TOP_VIEWS)/pcs_partition_FF.lib flow/vt_eco.tcl flow/reset_budget.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_5_vt.odb: $(TOP)/vt.hash
-	$(call run_stage,$(TOP)/logs/5_5_vt.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_clock ECO_OUTPUT=5_5_vt \
-	    ECO_SPEF=5_4_move openroad -no_init -no_splash -exit flow/vt_eco.tcl)
+	$(call run_stage,$(TOP)/logs/5_5_vt.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_hold ECO_OUTPUT=5_5_vt \
+	    ECO_SPEF=5_4_hold RESET_PATHS=$(PARTITION)/reset_paths.txt openroad -no_init -no_splash -exit flow/vt_eco.tcl)
 	@grep "^vt eco" $(TOP)/logs/5_5_vt.log
 vt-top: $(TOP)/5_5_vt.odb
 
