@@ -173,10 +173,15 @@ proc b0_split_long_nets {limit span setup_floor} {
     puts "b0 eco: $count long nets split"
 }
 
-# A split is taken back where shift, timed after all of them, leaves setup at its far loads under
-# split_setup, or where a partition reset pin in its fan-out arrives after its budget (under the
-# floor). In run T27 the split of net19938, on the core reset's net along the north strip, had
-# checked setup only in the functional mode and added 26.6 ps to the reset path into u_part0.
+# Each split is judged again in shift, after all of them. Shift gives every path the tester's
+# 10 ns period except the reset ports' paths, which keep the bound of one core period with 100 ps
+# more input delay than in the functional mode; the functional check above covers the rest. A split
+# therefore stands where the reset paths through it keep split_setup at the top's registers and the
+# partitions' reset pins that they reach stay within their budget (flow/reset_budget.tcl), or where
+# shift is no worse with it than without it; else it is taken back. (The shift pass below times the
+# scan ports against the functional period, so its setup figures on scan paths mean nothing.) In
+# run T27 the split of net19938, on the core reset's net along the north strip, had checked setup
+# in the functional mode only and added 26.6 ps to the reset path into u_part0.
 proc b0_undo_split {buffer_name} {
     set block [ord::get_db_block]
     set buffer [$block findInst $buffer_name]
@@ -197,34 +202,82 @@ proc b0_undo_split {buffer_name} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $far_net
 }
+# worst shift setup of the reset paths through a pin to the top's registers
+proc b0_reset_setup_through {pin} {
+    set setup 1e6
+    foreach end [find_timing_paths -from [get_ports $::reset_ports] -through $pin \
+            -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+        if {[[sta::sta_to_db_inst [get_cells -of_objects [get_property $end endpoint]]] isBlock]} continue
+        set setup [expr {min($setup, [get_property $end slack])}]
+    }
+    return $setup
+}
+proc b0_split_shift_state {buffer_name far_pins} {
+    set setup [b0_reset_setup_through [get_pins $buffer_name/Y]]
+    set reset 1e6
+    set reached {}
+    foreach row [reset_budget_pins 100] {
+        lassign $row pin port arrival budget margin
+        if {[llength [find_timing_paths -through [get_pins $buffer_name/Y] -to $pin -path_delay max]] > 0} {
+            set reset [expr {min($reset, $margin)}]
+            lappend reached [get_full_name $pin]
+        }
+    }
+    return [list $setup $reset $reached]
+}
+# least budget margin of the named reset pins, in shift
+proc b0_reset_margin_of {pin_names} {
+    set worst 1e6
+    foreach row [reset_budget_pins 100] {
+        if {[get_full_name [lindex $row 0]] in $pin_names} {
+            set worst [expr {min($worst, [lindex $row 4])}]
+        }
+    }
+    return $worst
+}
+proc b0_move_loads {from_net to_net iterms} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $to_net
+    }
+}
 proc b0_check_splits_in_shift {split_setup reset_floor} {
     b0_enter_shift
+    set block [ord::get_db_block]
     set kept 0
     foreach split $::b0_splits {
         lassign $split buffer_name far_pins
-        set setup 1e6
-        foreach pin $far_pins {
-            set setup [expr {min($setup, [b0_pin_slack [get_pins $pin] max])}]
-        }
-        set reset 1e6
-        set margins {}
-        foreach row [reset_budget_pins 100] {
-            dict set margins [get_full_name [lindex $row 0]] [lindex $row 4]
-        }
-        foreach end [all_fanout -from [get_pins $buffer_name/Y] -endpoints_only -flat] {
-            set end_name [get_full_name $end]
-            if {[dict exists $margins $end_name]} {
-                set reset [expr {min($reset, [dict get $margins $end_name])}]
+        set buffer [$block findInst $buffer_name]
+        set in_net [[$buffer findITerm A] getNet]
+        set far_net [[$buffer findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$far_net getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                lappend loads $iterm
             }
         }
+        lassign [b0_split_shift_state $buffer_name $far_pins] setup reset reached
+        set verdict kept
         if {$setup < $split_setup || $reset < $reset_floor} {
-            puts [format "  %s: shift setup %.1f ps at its far loads, reset budget margin %.1f ps in its fan-out, taken back" \
-                $buffer_name $setup $reset]
-            b0_undo_split $buffer_name
-        } else {
-            puts [format "  %s: shift setup %.1f ps at its far loads, reset budget margin %s in its fan-out, kept" \
-                $buffer_name $setup [expr {$reset == 1e6 ? "none" : [format "%.1f ps" $reset]}]]
+            # the same loads without the split; the reset pins reached are those reached with it
+            b0_move_loads $far_net $in_net $loads
+            # without it, through the net's driver
+            set driver [$in_net getFirstOutput]
+            set driver_pin [get_pins "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
+            set setup_without [expr {$setup == 1e6 ? 1e6 : [b0_reset_setup_through $driver_pin]}]
+            set reset_without [b0_reset_margin_of $reached]
+            b0_move_loads $in_net $far_net $loads
+            if {$setup < min($split_setup, $setup_without) || $reset < min($reset_floor, $reset_without)} {
+                set verdict "taken back"
+            }
+        }
+        puts [format "  %s: reset paths through it: shift setup %s, partition reset budget margin %s, %s" \
+            $buffer_name [expr {$setup == 1e6 ? "none" : [format "%.1f ps" $setup]}] \
+            [expr {$reset == 1e6 ? "none" : [format "%.1f ps" $reset]}] $verdict]
+        if {$verdict eq "kept"} {
             incr kept
+        } else {
+            b0_undo_split $buffer_name
         }
     }
     b0_leave_shift

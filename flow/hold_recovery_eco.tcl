@@ -12,35 +12,44 @@ set report_dir $::env(REPORT_DIR)
 # Hold repair inserts one cell type, HB4xp67 (about 40 ps at FF), as many as a path needs, on
 # the placement estimate. On the top, each of the 2,176 ingress inputs takes at least two, since
 # its register's clock arrives about 450 ps after the port at FF and the 5% derates open a window
-# of some 45 ps; with the routed wires most of those paths then keep 15 to 55 ps more hold slack
-# than the repair's target (run T26 at FF: median 28.9 ps with two cells). The kit's shorter hold
-# cells, HB1xp67 to HB3xp67 (about 15, 23 and 32 ps at FF), have the same footprint height and
-# take less area. Each hold cell takes the smallest of them that keeps the hold slack through it
-# and through its driver at or over the target at FF and SS, first as the flow's constraints time
-# it (scan enables free), then in shift as the threshold stage times it (test_mode and the
-# registers' scan enables at 1, the resets' input delay, the scan ports timed); a cell whose
-# shift slack falls under the target steps back up. A shorter cell only takes delay away, so setup
-# gains, and a cell whose loads' transition would pass the limit at SS keeps its size.
+# of some 45 ps; with the routed wires most of those paths keep 15 to 55 ps more hold slack than
+# the target. The kit's shorter hold cells, HB1xp67 to HB3xp67 (about 15, 23 and 32 ps at FF),
+# keep the height and take less area. Each hold cell takes the shortest of them that keeps the
+# hold slack through it and through its driver at or over the target, first in the functional
+# mode and then in shift as the threshold stage times it (test_mode and the registers' scan
+# enables at 1, the resets' input delay, the scan ports timed); a cell whose shift slack falls
+# under the target steps back up. A shorter cell only takes delay away, so setup gains, and a cell
+# whose loads' transition would pass the limit keeps its size.
+#
+# Hold is judged as sign-off judges it: at FF alone, with the extraction read before the
+# constraints. The input budgets count from the register nearest the mean clock arrival, which
+# the constraints choose when they are read (at_mean_arrival): read before the wires, or with SS
+# and FF loaded together, they chose bus_response_data[203] or cfg_lane_map[393] where sign-off
+# at FF chose g_column[1].u_retime.slot_data[65], and the ingress hold slack of
+# g_column[0].u_retime.slot_data[133] read +5.4 ps or -3.6 ps against sign-off's -2.05 ps (run
+# T28's first sign-off). At FF alone with the wires first the stage reads -2.05 ps. The shift
+# pass keeps the functional constraints' reference, as the flow's other shift passes do; sign-off's
+# shift constraints choose their own, which put that endpoint 1.7 ps lower in the same run, within
+# the target's margin over B0's 5 ps.
 #
 # A swapped cell stays where it stood, on the left edge of its old site, and only its two nets,
-# the nets with wires over it on M1 and M2, the access pins and the clock nets with a
-# non-default rule are routed again (as in flow/port_buffer_eco.tcl).
+# the nets with wires over it on M1 and M2, the scan-enable nets, the access pins and the clock
+# nets with a non-default rule are routed again (as in flow/port_buffer_eco.tcl).
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : $eco_input}]
 set hold_target [expr {[info exists ::env(HOLD_RECOVERY_TARGET_PS)] ? $::env(HOLD_RECOVERY_TARGET_PS) : 8.0}]
-set slew_limit [expr {[info exists ::env(HOLD_RECOVERY_SLEW_PS)] ? $::env(HOLD_RECOVERY_SLEW_PS) : 75.0}]
-puts "hold recovery eco: $eco_input to $eco_output, hold target $hold_target ps, slew limit $slew_limit ps at SS"
+# at FF, where a hold cell's loads read about 0.6 of their SS transition
+set slew_limit [expr {[info exists ::env(HOLD_RECOVERY_SLEW_PS)] ? $::env(HOLD_RECOVERY_SLEW_PS) : 45.0}]
+puts "hold recovery eco: $eco_input to $eco_output, hold target $hold_target ps, slew limit $slew_limit ps at FF"
 
 read_db $result_dir/$eco_input.odb
 set block [ord::get_db_block]
-read_repair_corners
+read_corner_libraries FF
+read_spef $result_dir/$eco_spef.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-free_test_controls
 set_propagated_clock [all_clocks]
-read_spef -corner SS $result_dir/$eco_spef.spef
-read_spef -corner FF $result_dir/$eco_spef.spef
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # hold cells by size, shortest first, and their areas
@@ -78,7 +87,7 @@ proc pin_hold {pin} {
     return $value
 }
 # worst hold slack through the cell and through the driver of its input, and the worst
-# transition at SS of the pins that it drives
+# transition of the pins that it drives
 proc cell_state {cell} {
     set input [get_pins -of_objects $cell -filter "direction==input"]
     set output [get_pins -of_objects $cell -filter "direction==output"]
@@ -112,7 +121,7 @@ proc swap_to {cell size vt} {
     }
 }
 
-# pass 1: the flow's constraints, scan enables free
+# pass 1: the functional mode, as sign-off holds it (scan_en and test_mode at 0)
 set swapped 0
 foreach entry $cells {
     lassign $entry cell size vt
@@ -135,9 +144,8 @@ foreach entry $cells {
         swap_to $cell $size $vt
     }
 }
-puts "hold recovery eco: $swapped hold cells shorter with the flow's constraints"
+puts "hold recovery eco: $swapped hold cells shorter in the functional mode"
 report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
 
 # pass 2: shift, as the threshold stage times it (flow/vt_eco.tcl)
 if {$::env(LEVEL) eq "top"} {
@@ -172,12 +180,11 @@ if {$::env(LEVEL) eq "top"} {
     set_input_delay -clock serdes_clk 0 [get_ports serdes_rst_n]
     $east_enable connect $east_enable_net
     release_register_scan_enables
-    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 }
 puts "hold recovery eco: functional constraints again"
 report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
 
 set out [open $report_dir/${eco_output}.swaps.txt w]
 set counts [dict create]
