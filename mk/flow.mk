@@ -428,10 +428,19 @@ clock-top: $(TOP)/5_4_clock.odb
 $(TOP)/hold.hash: FORCE $(TOP)/5_4_clock.odb $(TOP)/5_4_move.spef
 	$(call content_hash,$(TOP)/5_4_clock.odb $(TOP)/5_4_move.spef $(TOP_VIEWS)/pcs_partition_SS.lib \
 	    $(TOP_VIEWS)/pcs_partition_FF.lib flow/hold_recovery_eco.tcl flow/wire_search.tcl flow/top_routing.tcl $(TOP_LATE_COMMON))
-$(TOP)/5_4_hold.odb: $(TOP)/hold.hash
-	$(call run_stage,$(TOP)/logs/5_4_hold.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_clock ECO_OUTPUT=5_4_hold \
+$(TOP)/5_4_hold_routed.odb: $(TOP)/hold.hash
+	$(call run_stage,$(TOP)/logs/5_4_hold.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_clock ECO_OUTPUT=5_4_hold_routed \
 	    ECO_SPEF=5_4_move openroad -no_init -no_splash -exit flow/hold_recovery_eco.tcl)
 	@grep "^hold recovery eco" $(TOP)/logs/5_4_hold.log
+
+# one mending round on what its router left (flow/route_mend.tcl)
+$(TOP)/hold_mend.hash: FORCE $(TOP)/5_4_hold_routed.odb
+	$(call content_hash,$(TOP)/5_4_hold_routed.odb $(TOP)/reports/5_4_hold_routed_drc.rpt flow/route_mend.tcl \
+	    flow/drc_mend.tcl flow/top_routing.tcl $(TOP_LATE_COMMON))
+$(TOP)/5_4_hold.odb: $(TOP)/hold_mend.hash
+	$(call run_stage,$(TOP)/logs/5_4_hold_mend.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_hold_routed ECO_OUTPUT=5_4_hold \
+	    MEND_REPORT=$(TOP)/reports/5_4_hold_routed_drc.rpt openroad -no_init -no_splash -exit flow/route_mend.tcl)
+	@grep "^route mend" $(TOP)/logs/5_4_hold_mend.log
 hold-top: $(TOP)/5_4_hold.odb
 
 $(TOP)/extract_hold.hash: FORCE $(TOP)/5_4_hold.odb
