@@ -254,7 +254,11 @@ puts "hold recovery eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $report_dir/${eco_output}_congestion.rpt
 global_connect
-detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
+# The router stops at its 20th iteration, and what it leaves goes to the mending stage
+# (flow/route_mend.tcl). Uncapped, on T26's clock-stage database, it held one violation from its
+# 20th iteration to past its 42nd, with iterations growing from under a minute to over ten.
+detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1 \
+    -droute_end_iter 20
 check_antennas -report_file $report_dir/${eco_output}_antennas.rpt
 
 write_db $result_dir/$eco_output.odb
