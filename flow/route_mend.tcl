@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/kit.tcl
 source $flow_dir/$::env(LEVEL)_settings.tcl
 source $flow_dir/$::env(LEVEL)_routing.tcl
+source $flow_dir/wire_search.tcl
 source $flow_dir/drc_mend.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)

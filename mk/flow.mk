@@ -436,7 +436,7 @@ $(TOP)/5_4_hold_routed.odb: $(TOP)/hold.hash
 # one mending round on what its router left (flow/route_mend.tcl)
 $(TOP)/hold_mend.hash: FORCE $(TOP)/5_4_hold_routed.odb
 	$(call content_hash,$(TOP)/5_4_hold_routed.odb $(TOP)/reports/5_4_hold_routed_drc.rpt flow/route_mend.tcl \
-	    flow/drc_mend.tcl flow/top_routing.tcl $(TOP_LATE_COMMON))
+	    flow/drc_mend.tcl flow/wire_search.tcl flow/top_routing.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_4_hold.odb: $(TOP)/hold_mend.hash
 	$(call run_stage,$(TOP)/logs/5_4_hold_mend.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_hold_routed ECO_OUTPUT=5_4_hold \
 	    MEND_REPORT=$(TOP)/reports/5_4_hold_routed_drc.rpt openroad -no_init -no_splash -exit flow/route_mend.tcl)
