@@ -435,11 +435,13 @@ $(TOP)/5_4_hold_routed.odb: $(TOP)/hold.hash
 
 # one mending round on what its router left (flow/route_mend.tcl)
 $(TOP)/hold_mend.hash: FORCE $(TOP)/5_4_hold_routed.odb
-	$(call content_hash,$(TOP)/5_4_hold_routed.odb $(TOP)/reports/5_4_hold_routed_drc.rpt flow/route_mend.tcl \
+	$(call content_hash,$(TOP)/5_4_hold_routed.odb $(TOP)/reports/5_4_hold_routed_drc.rpt \
+	    $(TOP)/reports/5_4_hold_routed.swaps.txt flow/route_mend.tcl \
 	    flow/drc_mend.tcl flow/wire_search.tcl flow/top_routing.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_4_hold.odb: $(TOP)/hold_mend.hash
 	$(call run_stage,$(TOP)/logs/5_4_hold_mend.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_hold_routed ECO_OUTPUT=5_4_hold \
-	    MEND_REPORT=$(TOP)/reports/5_4_hold_routed_drc.rpt openroad -no_init -no_splash -exit flow/route_mend.tcl)
+	    MEND_REPORT=$(TOP)/reports/5_4_hold_routed_drc.rpt MEND_REVERT=$(TOP)/reports/5_4_hold_routed.swaps.txt \
+	    openroad -no_init -no_splash -exit flow/route_mend.tcl)
 	@grep "^route mend" $(TOP)/logs/5_4_hold_mend.log
 hold-top: $(TOP)/5_4_hold.odb
 
@@ -448,13 +450,15 @@ $(TOP)/extract_hold.hash: FORCE $(TOP)/5_4_hold.odb
 $(TOP)/5_4_hold.spef: $(TOP)/extract_hold.hash
 	$(call run_stage,$(TOP)/logs/5_4_hold_extract.log,env $(TOP_LATE_ENV) EXTRACT_DB=5_4_hold openroad -no_init -no_splash -exit flow/extract.tcl)
 
-# Threshold swaps, the partitions' reset budget among their targets (flow/reset_budget.tcl).
-$(TOP)/vt.hash: FORCE $(TOP)/5_4_hold.odb $(TOP)/5_4_hold.spef $(PARTITION)/reset_paths.txt
-	$(call content_hash,$(TOP)/5_4_hold.odb $(TOP)/5_4_hold.spef $(PARTITION)/reset_paths.txt $(TOP_VIEWS)/pcs_partition_SS.lib \
+# Threshold swaps, the partitions' reset budget among their targets (flow/reset_budget.tcl), on
+# the clock stage's database: the hold cell stage above is not in the chain, since its routing has
+# not yet come clean (run record T28 and T29).
+$(TOP)/vt.hash: FORCE $(TOP)/5_4_clock.odb $(TOP)/5_4_move.spef $(PARTITION)/reset_paths.txt
+	$(call content_hash,$(TOP)/5_4_clock.odb $(TOP)/5_4_move.spef $(PARTITION)/reset_paths.txt $(TOP_VIEWS)/pcs_partition_SS.lib \
 	    $(TOP_VIEWS)/pcs_partition_FF.lib flow/vt_eco.tcl flow/reset_budget.tcl $(TOP_LATE_COMMON))
 $(TOP)/5_5_vt.odb: $(TOP)/vt.hash
-	$(call run_stage,$(TOP)/logs/5_5_vt.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_hold ECO_OUTPUT=5_5_vt \
-	    ECO_SPEF=5_4_hold RESET_PATHS=$(PARTITION)/reset_paths.txt openroad -no_init -no_splash -exit flow/vt_eco.tcl)
+	$(call run_stage,$(TOP)/logs/5_5_vt.log,env $(TOP_LATE_ENV) ECO_INPUT=5_4_clock ECO_OUTPUT=5_5_vt \
+	    ECO_SPEF=5_4_move RESET_PATHS=$(PARTITION)/reset_paths.txt openroad -no_init -no_splash -exit flow/vt_eco.tcl)
 	@grep "^vt eco" $(TOP)/logs/5_5_vt.log
 vt-top: $(TOP)/5_5_vt.odb
 
