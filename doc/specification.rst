@@ -1002,23 +1002,25 @@ partition (retiming registers, register station and bus), and column 0 also take
 The tree builder makes only these column trees, the ``ahb_hclk`` tree and the gated nets below them.
 The ``ahb_hclk`` tree starts below a BUFx4 at the port, because the tree's BUFx16f root loads the
 port's driving cell to 160 ps at SS. The builder leaves the sinks of the stations' gated nets and of
-the column leaves spread along the strip, up to 150 um for eight sinks, and put a clock pin at 85 ps
-at SS whatever the driver's size. Before the chains are sized, the sinks of each such net are
+the column leaves spread along the strip, up to 150 um for eight sinks, which puts a clock pin at
+85 ps at SS whatever the driver's size. Before the chains are sized, the sinks of each such net are
 therefore split in x into groups of 30 um and at most 16 sinks, and each group gets a BUFx4 (BUFx8
 above five sinks) at its centre. A net whose driver is more than 40 um from a sink gets one the same
-way. On run T23 the tree stage left the port's BUFx4 at (83.8, 172.0) um, about 170 um of wire
-from the port on the west edge (163 ps at its input at SS in sign-off), and the AHB tree's east
-split buffer 112 um from its driver (102.8 ps at its input in B0's sign-off of run T24, where B0's
-85 ps holds for clock pins too and B0 keeps the tree as A0 left it). A routed stage after the
-resize stage (``flow/port_buffer_eco.tcl``) therefore moves the port's buffer to the bend of its
-route, in the channel above ``u_part0``, as a BUFx8 at SLVT, and moves each tree buffer whose input
-is over 83 ps at SS 60% of the way from its driver to its loads, as a BUFx8 at least; only their
-nets are routed again. Column 0's retiming registers on split buffers arrived 48 ps after the port
-registers' mean at SS (port skew 47.6 ps against 44.4, run T23), on split buffers that the clock
-stage had already taken to SLVT. The clock stage now also gives the buffers above such a register a
-faster threshold, nearest first, where no port register leaves 4.5% of the period of the mean or
-goes further outside it; it stops at the trunks and chains, which set the balance with the
-partitions (run T24: 38.4 ps in sign-off).
+way. A split adds a buffer level under its sinks, so they arrive later than the other sinks of their
+column, whose chain is sized on the column's mean: at FF, 265 of the 2,176 ingress retiming
+registers sit on split buffers and arrive 18.7 ps after the others on average (464.9 against
+446.2 ps, run T26), which widens their hold window (section Hold buffers and the B0 forecast).
+
+Two routed stages after the tree finish it. The port buffer stage (``5_4_move``,
+``flow/port_buffer_eco.tcl``) moves the ``ahb_hclk`` port's buffer to the bend of its route from the
+port on the west edge to the tree's root, in the channel above ``u_part0``, as a BUFx8 at SLVT,
+since the tree stage leaves it beside the root about 170 um from the port (163 ps at its input at
+SS in run T23's sign-off). It also moves each tree buffer whose input is over 83 ps at SS 60% of
+the way from its driver to its loads, as a BUFx8 at least, because B0's 85 ps holds for clock pins
+too and B0 keeps the tree as A0 leaves it. The clock stage (``5_4_clock``) gives the buffers above
+a port register outside its window a faster threshold, nearest first, where no port register
+leaves 4.5% of the period of the mean or goes further outside it, and stops at the trunks and
+chains, which set the balance with the partitions (section Repair and the B0 margins).
 Each column has two chains from its tap: one to the column net, which carries the registers, and
 one to a gate net, which carries the column's clock gates. The gated registers sit a gate and a tree
 further down, about 90 ps at SS. With one chain for both, the retiming registers arrived 43 ps ahead
@@ -1189,7 +1191,8 @@ run T16), although neither the cell nor its neighbours changed. A threshold swap
 reach the limit: run T15's driver of ``place15108/A``, a BUFx2 at the end of an 82 um wire, came to
 115.5 ps at SLVT in the flow and in sign-off alike.
 
-The last stage (``5_5_vt``) changes threshold voltages only, on the resize stage's extraction. A cell
+The last stage (``5_5_vt``) changes threshold voltages only, on the extraction of the last routed
+stage before it (at the top the hold cell stage below, in the partition the resize stage). A cell
 at another threshold keeps its footprint and pins, so no wire is routed again and the extraction
 stays valid. Hold is mended in the functional mode and then in shift (scan ports timed), each to
 5 ps at both corners: the cells of an endpoint's worst path move to a slower threshold (SLVT to LVT
@@ -1231,6 +1234,57 @@ sign-off's (942 registers at 327.9 ps against 941 at 319.8 ps), so its figure is
 threshold stage then reads the same extraction and sees the changed clock in its hold repair. The
 stage changes no cell's footprint and no cluster, so a pin that a threshold cannot bring within its
 target is reported and left to the clock slew check and sign-off.
+
+At the top, a hold cell stage (``5_4_hold``, ``flow/hold_recovery_eco.tcl``, ``make hold-top``)
+is written to follow the clock stage, and is not yet in the chain: its routing has not come clean
+(trials H1 to H3, run record T28 and T29), so the threshold stage reads the clock stage's database.
+Hold repair inserts one cell type, HB4xp67 (about 40 ps at FF), as many as a path needs, on
+the placement estimate, and on the routed wires most of the top's ingress paths keep 15 to 55 ps
+more hold slack than its target (section Hold buffers and the B0 forecast). The kit's shorter hold
+cells, HB1xp67 to HB3xp67 (about 15, 23 and 32 ps at FF), keep the height and take less area. Each
+hold cell takes the shortest of them that keeps the hold slack through it and through its driver at
+8 ps or more and the transition of its loads at 45 ps or under at FF, first in the functional mode
+and then in shift as the threshold stage times it; a cell that shift needs longer steps back up. A
+shorter cell takes delay away, so setup only gains. The stage judges hold as sign-off does, at FF
+alone with the extraction read before the constraints, since the input budgets count from the
+register nearest the mean clock arrival, which the constraints choose when they are read: read
+before the wires, or with SS and FF loaded together, they chose another register, and the ingress
+hold slack of ``g_column[0].u_retime.slot_data[133]`` read +5.4 ps or -3.6 ps where sign-off read
+-2.05 ps (trial H1, run record T28 and T29); at FF alone with the wires first the stage reads -2.05 ps too.
+Its shift pass keeps the functional constraints' reference, and sign-off's shift constraints, which
+choose their own, put that endpoint 1.7 ps lower in the same run, within the target's margin. A
+swapped cell stays where it stood, on the left edge of its old site, and its two nets, the nets
+with an M1 or M2 wire within 0.2 um of it, every scan-enable net (the router found no access point
+on ``cfg_lane_map[636]/SE`` otherwise), the access pins and the clock nets with a non-default rule
+are routed again from an incremental global route. Its router stops at the 20th iteration, and a
+stage of its own (``flow/route_mend.tcl``) first gives the shortened cells within 3 um of each
+violation their old masters back, moves cells as the ECOs' mending round does
+(``flow/drc_mend.tcl``) only where there are none, and fails if any violation is left. The 8 ps leave 3 ps once B0 adds its
+5 ps of hold uncertainty. The other stages from the clock tree on still read the constraints before the
+wires, or with both corners loaded, and so see the ingress hold slack from another reference: their
+hold figures are a guide, and sign-off's are the measure.
+
+The top's stages time the partitions as their views, and the views carry no arc for the reset
+ports in shift, where ``test_mode`` takes each reset through the partition's synchronizer bypass
+straight to its reset registers and the shift constraints bound the whole path from the port by one
+core period. A stage at the top would therefore see the reset net end at the partition's pin with
+nothing to meet, and flat timing is the first to see the whole path. Each partition's own part is
+measured on its final database at SS in shift (``flow/partition_reset_path.tcl``, from the pin to
+its worst reset register, with that register's setup and the clock's uncertainty: 179.7 ps for
+``core_rst_n`` and 128.5 ps for ``serdes_rst_n`` on run P21's partition and on P22's), and the top's
+stages that change cells on the reset nets hold each partition pin to the rest of the period less
+20 ps (``flow/reset_budget.tcl``): 689.2 ps for ``core_rst_n`` with the shift mode's 100 ps of input
+delay, or 589.2 ps counted from the port in the functional mode. The margin covers the difference
+between the partition timed alone and in the flat top (149.5 against 157.0 ps on ``core_rst_n`` of
+runs P21 and T26). The budget is an arrival time and not a max delay constraint, since the pin is an
+endpoint of the view's functional check and a max delay to it would add that check's setup time
+(-266 ps at SS). The threshold stage mends a pin over its budget by moving the cells of its path to
+a faster threshold, port side first, where the arrival falls and hold through the cell keeps its
+target, in the functional pass and again in shift. The B0 ECO reads the B0 partition's reset paths,
+takes back a long-net split whose far loads lose setup in shift or whose fan-out takes a reset pin
+over its budget, holds its shift hold swaps to shift's own setup floor, and stops if the shift pass
+leaves the budget or shift's setup under the A0 figures. The stages before the port buffer stage
+(the tree stage's repairs, the routed ECOs and the resize stage) do not carry the budget yet.
 
 Sizes and margins
 =================
@@ -1526,8 +1580,8 @@ never resolve late. The workload run shows no underflow at depth 4.
 Hold buffers and the B0 forecast
 --------------------------------
 
-Hold buffers stay under 8% of the cell area of each level, which is about 670 um2 in the partition
-and 210 um2 in the top with the present estimate. B0 raises the hold uncertainty from 5 to 10 ps and
+Hold buffers stay under 8% of the cell area of each level, which is about 955 um2 in the partition
+and 340 um2 in the top at their present cell areas. B0 raises the hold uncertainty from 5 to 10 ps and
 lowers the maximum signal transition from 110 to 85 ps, by an ECO on the routed A0 databases with the
 clock tree, macros, pins and power grid frozen. Each level may add or resize 4% of its instances and
 move 2% (about 1,500 and 750 in the partition and 480 and 240 in the top at the estimated counts),
@@ -1537,40 +1591,34 @@ The 2,176 ingress paths from the top's retiming registers into the partitions lo
 need fixing together, which is 272 endpoints per partition and more than the top's cap. A0 therefore
 repairs their hold with the B0 margin of 10 ps at FF, which costs little hold-buffer area.
 
-The estimate of 210 um2 for the top was wrong, and the top misses the 8% bar of its own cells. The
-top's own cell area is small (4,191 um2 in run T10), and its 2,112 ingress data inputs each need a
+The top's own cell area is small (about 4,240 um2), and its 2,112 ingress data inputs each need a
 hold delay that one hold cell does not give:
 
 * the inputs are timed from the mean clock arrival of the top's registers with a minimum input delay
   of 0 (the port budget of the encoder cluster), and the retiming registers' clock arrives about
-  460 ps after the port at FF (the partitions' own insertion delay plus the trunk to their tap),
+  450 ps after the port at FF (the partitions' own insertion delay plus the trunk to their tap),
 * the external clock and the register's clock share only the clock port, so the 5% early and late
-  derates open a window of about 0.1 of that latency, 46 ps at FF, before any skew between columns
-  (the columns' means spread from 438 to 479 ps at FF in run T10's sign-off),
+  derates open a window of about 0.1 of that latency, some 45 ps at FF, before any skew within the
+  column,
 * with the 5 ps hold uncertainty, the library hold time and the B0 margin, one input needs 50 to
   80 ps, and the largest hold cell (HB4xp67, 0.102 um2) gives 36 to 42 ps at FF, so repair puts two
-  on every data input (540 cells on each column's retiming registers in run T12's global route).
+  on every data input, and three where the register arrives late.
 
-These 4,224 cells are 431 um2, 10% of the top's cell area on their own; all 5,069 hold cells were
-517 um2, 12.34% (run T10). Over the whole edge, the top's cells and its eight partitions' together,
-the share is 4.98% (517 + 8 x 553.9 um2 of 4,191 + 8 x 11,897 um2, runs T10 and P11), and 4.99% on
-runs T21 and P16 (526.5 + 8 x 553.9 um2 of 4,238.6 + 8 x 11,896.8 um2). The specification keeps
-the bar for each level, so the top's figure stays open. The top would meet it
-with one hold cell on each ingress input, which needs the window under about 35 ps: a clock latency
-under about 330 ps at FF at the retiming registers, which the partitions' own insertion delay (about
-210 ps at FF) leaves only 120 ps of trunk for, against 230 to 260 ps in run T16. The trunk of
-BUFx16f cells on M6 (section Clock distribution) brought the partitions' registers 76 ps earlier at
-SS in run T17's tree stage (50 ps at FF in the estimate of the trunk alone), and its hold repair put
-in 4,915 hold cells against run T16's 4,939, so the trunk alone does not reach one hold cell per
-input. Run T18, built on the same trunk from an empty build folder, put in 4,903 at the tree
-stage. The rest has to come from the partition's own tree, whose core_clk registers sit behind 213
-clock gates, so that every gated register is reached through two trees in series (291.7 to
-387.5 ps at SS, run P13). Clusters of 30 sinks in 40 um with BUFx16f in the buffer list took 34 ps
-off the partitions' mean at SS and halved their tree-stage hold cells in a trial of the tree stage
-(run P15), and ``-balance_levels`` changed nothing; neither is in the flow yet. Carried to the top
-(trials P18 and T20), that tree brought the top's registers 38 ps earlier at SS and took 19 of its
-4,903 tree-stage hold cells away: the window narrows by about a tenth of the latency saved, so the
-second attempt leaves two hold cells on each ingress input, as the reading above predicts.
+Repair inserts HB4xp67 only, on the placement estimate, and the routed wires leave most ingress
+paths well over the target: on run T26, 1,882 of the 1,911 retiming registers on unsplit leaves had
+two HB4xp67 and a median hold slack of 28.9 ps at FF, and 213 of the 265 registers on split leaves,
+which arrive 18.7 ps later (section Clock distribution), had three and a median of 42.8 ps. The
+hold cell stage (section Repair and the B0 margins) shortens each hold cell to the shortest of
+HB1xp67 to HB4xp67 that keeps 8 ps of hold slack through it at FF in both modes: on T26's
+clock-stage database it shortened 3,259 cells and brought the share from 13.33% to 11.29% (trial
+H2), but its routing has not come clean and it is not in the chain, so the top's share stays at
+13.32% (runs T26 and T28). Over the whole edge, the top's cells and its eight partitions' together,
+the share is 5.02% (581.5 + 8 x 554.4 um2 of 4,364.2 + 8 x 11,943.4 um2, runs T23 and P21). The
+top would meet the bar with one hold cell on each ingress input, which needs the window under about
+35 ps: a clock latency under about 330 ps at FF at the retiming registers, which the partitions'
+own insertion delay (about 210 ps at FF) leaves only 120 ps of trunk for. A shorter trunk (the
+BUFx16f trunk on M6, runs T17 to T19) and a shorter partition tree (trials P18 and T20) each took
+only a tenth of the latency they saved off the window, and left two cells on each input.
 
 The port reference is the mean clock arrival over the top's own registers (interface
 specification, section Top ports), which is what sign-off measures with the partitions as timing

@@ -27,7 +27,7 @@ set report_dir $::env(REPORT_DIR)
 # and FF loaded together, they chose bus_response_data[203] or cfg_lane_map[393] where sign-off
 # at FF chose g_column[1].u_retime.slot_data[65], and the ingress hold slack of
 # g_column[0].u_retime.slot_data[133] read +5.4 ps or -3.6 ps against sign-off's -2.05 ps (run
-# T28's first sign-off). At FF alone with the wires first the stage reads -2.05 ps. The shift
+# trial H1's sign-off, run record T28 and T29). At FF alone with the wires first the stage reads -2.05 ps. The shift
 # pass keeps the functional constraints' reference, as the flow's other shift passes do; sign-off's
 # shift constraints choose their own, which put that endpoint 1.7 ps lower in the same run, within
 # the target's margin over B0's 5 ps.

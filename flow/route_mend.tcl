@@ -14,8 +14,9 @@ set report_dir $::env(REPORT_DIR)
 # The stage fails if any violation is left, since the next stage would carry it to sign-off.
 #
 # The hold cell stage's router held one M3 spacing violation, a wire against the VDD via stack's
-# pad in column 0's north strip beside the trunk tap (89.19, 171.74 um), from its 30th iteration
-# to its last (run T28), as the top's first ECO of run T18 did at (89.19, 174.40 um).
+# pad in column 0's north strip beside the trunk tap (89.19, 171.74 um), from its 18th iteration
+# past its 42nd (trial H2, run record T28 and T29), as the top's first ECO of run T18 did at
+# (89.19, 174.40 um).
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set report $::env(MEND_REPORT)
@@ -37,7 +38,7 @@ global_route -start_incremental
 # gives the cells that it changed within revert_um of a violation their old masters back, which
 # restores the layout that routed clean before it, and routes their nets and the nets over them
 # again. Moving cells away from the violation instead crowded column 0's tap: the hold cell
-# stage's two violations became 8 after 17 iterations of the mending round (run T28).
+# stage's two violations became 8 after 17 iterations of the mending round (trial H3).
 set revert_um 3.0
 set reverted {}
 if {[info exists ::env(MEND_REVERT)] && $::env(MEND_REVERT) ne ""} {

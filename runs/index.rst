@@ -582,6 +582,39 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - 4,367
      - 1,223.9 x 180.1
      - t24_t27_port_buffer_b0_top.rst
+   * - H1 to H3
+     - dispur_pcs
+     - trials of the hold cell stage on T26's clock-stage database (hold cells shortened to 10.79% and 11.29%); H1's sign-off failed hold (-2.05 ps), H2 and H3 did not route clean; not in the chain
+     - n/r
+     - n/r
+     - -3.8 (H1)
+     - 0 (T23)
+     - 1 to 96
+     - 4,238 to 4,262
+     - 1,223.9 x 180.1
+     - t28_t29_hold_cells_reset_budget.rst
+   * - T28
+     - dispur_pcs
+     - T26's clock-stage database through the threshold stage with the partitions' reset budget; sign-off OPEN (mutants only); flat timing passes; hold-cell share 13.32% (open)
+     - +5.9
+     - 0.0
+     - +5.4
+     - 0 (T23)
+     - 0
+     - 4,364
+     - 1,223.9 x 180.1
+     - t28_t29_hold_cells_reset_budget.rst
+   * - T29
+     - dispur_pcs
+     - B0 ECO of T28 with long-net splits judged on the reset paths in shift; sign-off running at the commit of this row
+     - n/r
+     - 0.0
+     - n/r
+     - 0 (T23)
+     - n/r
+     - n/r
+     - 1,223.9 x 180.1
+     - t28_t29_hold_cells_reset_budget.rst
 
 Run P2 followed a change that registered the arbitration's mode decode in the wrong place: the new
 worst family ran from the 100G mode register through a combinational ``vl_active`` and

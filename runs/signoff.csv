@@ -25,7 +25,7 @@ dispur_pcs,exceptions,19
 dispur_pcs,hold_slack_ns,0.005369
 dispur_pcs,max_delays_ns,0.888889
 dispur_pcs,period_ns,0.888889
-dispur_pcs,power_mw,655.222
+dispur_pcs,power_mw,655.223
 dispur_pcs,setup_slack_ns,0.005897
 dispur_pcs,synth_cells,13985
 dispur_pcs,timed_endpoints,31198
