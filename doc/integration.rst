@@ -101,12 +101,12 @@ lane FIFO drain and the AHB orphan request: the partition's A0 views from run P1
 and its B0 views from run P19 (byte for byte run P17), the top's A0 views from run T21 and its B0
 views from run T22 (run record ``runs/t21_t22_clock_slew_b0_top.rst``). They no longer match the
 RTL. On the present RTL the partition signs off in A0 (run P21) and B0 (run P22), and the top
-ends SIGNOFF OPEN, the mutant draw only, in A0 (run T26) and B0 (run T27). ``make handoff``
-wrote both revisions' folders from these four runs (``handoff-a0`` and ``handoff-b0`` run one after
-the other, with the final databases kept by ``-o``; run record
-``runs/t24_t27_port_buffer_b0_top.rst``). The top's flat timing misses one reset path in
-``shift`` at SS in both revisions (README), which the top's Liberty views, timed with the
-partitions as views, do not carry either. The pin order of each level is the same in B0 as in A0, row for
+ends SIGNOFF OPEN, the mutant draw only, in A0 (run T28) and B0 (run T29). ``make handoff-a0`` and ``handoff-b0`` wrote
+the A0 folders from P21 and T28 and the B0 folders from P22 and T29 (run record ``runs/t28_t29_hold_cells_reset_budget.rst``), with the
+final databases kept by ``-o``. The top's Liberty views are timed with the partitions as views,
+which carry no arc for the reset ports in shift; the top's stages hold each partition's reset pin to
+a budget for that path (specification, section Repair and the B0 margins), and flat timing of T28
+and T29 passes in every mode and corner. The pin order of each level is the same in B0 as in A0, row for
 row, which the hand-off rule checks with ``cmp`` before it writes the B0 folders.
 
 Pin order

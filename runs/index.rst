@@ -606,13 +606,13 @@ DRC the detailed router's count of violations; n/r where the run did not reach t
      - t28_t29_hold_cells_reset_budget.rst
    * - T29
      - dispur_pcs
-     - B0 ECO of T28 with long-net splits judged on the reset paths in shift; sign-off running at the commit of this row
-     - n/r
+     - B0 ECO of T28 with long-net splits judged on the reset paths in shift; sign-off OPEN (mutants only) on the B0 limits; flat timing passes; hold-cell share 13.32% (open)
+     - +6.3
      - 0.0
-     - n/r
+     - +2.1 (10 ps uncertainty)
      - 0 (T23)
-     - n/r
-     - n/r
+     - 0
+     - 4,367
      - 1,223.9 x 180.1
      - t28_t29_hold_cells_reset_budget.rst
 

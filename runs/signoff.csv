@@ -30,7 +30,7 @@ dispur_pcs,setup_slack_ns,0.005897
 dispur_pcs,synth_cells,13985
 dispur_pcs,timed_endpoints,31198
 dispur_pcs,wire_length_um,341547
-dispur_pcs_b0,b0_cells_changed,111
+dispur_pcs_b0,b0_cells_changed,115
 dispur_pcs_b0,bench_blocks_per_cycle,2.7776
 dispur_pcs_b0,bench_cycles,6478
 dispur_pcs_b0,bench_group_wait_100g_cycles,9

@@ -203,7 +203,34 @@ whose reset paths keep 168.9 ps of shift setup at the top's registers and 14.3 p
 at the partition pins that they reach), the router went 2,792, 400, 263, 90, 54, 54, 26, 26, 3, 2,
 2 and on to 0; the resize stage 13 drivers; the threshold stage brought ``u_part0/core_rst_n`` back
 within its budget (margin 1.7 ps). ``make b0-changes-top``: added 13, resized 40, threshold swaps
-171, moved 10 of 32,217 cells (0.70% against the 4% cap, 0.03% moved against 2%). Its sign-off and
-the own checks of B0 were running at the commit of this record.
+171, moved 10 of 32,217 cells (0.70% against the 4% cap, 0.03% moved against 2%). 
+
+Sign-off of T29 (``signoff run signoff/dispur_pcs_b0.toml -j 8 --record``, beside T28's sign-off
+and checks)::
+
+    PASS  frozen       4 of 4 items passed, 88 s
+    PASS  electrical   13 of 13 items passed, 115 s
+    PASS  slack        36 of 36 items passed, 117 s
+    PASS  clocks       16 of 16 items passed, 662 s
+    OPEN  mutants      1 of 2 items passed, 1663 s
+    PASS  drc          3 of 3 items passed, 3082 s
+    SIGNOFF OPEN dispur_pcs_b0 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+Setup +6.3 ps at SS in ``func``, +157.5 ps in ``shift``; hold at FF with 10 ps of hold uncertainty
++2.1 ps in both modes; worst signal pin 83.8 ps at SS (``place16791/A``) against 85; core_clk port
+skew 39.0 ps at SS; frozen items 0 changes; sign-off's own change figures 13 added, 102 resized
+(``b0_cells_changed`` 115), 10 moved; 32,230 cells, 4,366.9 um2; 655.2 mW. The mutant draw is the
+only open item, on its ``tool:`` row.
+
+Own checks on T29 with its sign-off's netlist and extraction:
+
+- ``make b0-check-flat-timing``: pass in every mode and corner (1,950 s): ``func`` SS +12.8 / +14.6,
+  ``shift`` SS +19.1 / +19.4 (-37.2 ps setup on T27), ``func`` FF +192.5 / +1.0, ``shift`` FF
+  +331.2 / +1.1 ps (setup / hold, hold with 10 ps of uncertainty).
+- ``make b0-check-scan-top``: pass, 52 chains (141 s); ``b0-check-clock-slew-top``: pass, worst
+  51.6 ps at SS; ``b0-check-metrics-top``: FAIL on the hold-cell share only (13.32%, 581.5 of
+  4,366.9 um2), SLVT 3.34%.
+
+``make handoff-a0`` and ``handoff-b0`` wrote the A0 and B0 folders from P21, P22, T28 and T29.
 
 

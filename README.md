@@ -16,9 +16,9 @@ databases under revised aging and correlation guidance (hold met at FF with 10 p
 uncertainty, signal nets held to 85 ps of transition), with the clock tree, macros, pins, outline
 and power grid frozen, and at most 4% of each level's instances added or resized and 2% moved.
 
-**Status: the partition signs off in both revisions (SIGNOFF PASS); the top's new A0 layout (T28)
-ends SIGNOFF OPEN with only the mutant draw open, and its B0 (T29) is in its sign-off run; not
-signed off as a whole, no release.** The RTL drains a lane whose port goes
+**Status: the partition signs off in both revisions (SIGNOFF PASS); the top's new layout ends
+SIGNOFF OPEN with only the mutant draw open in A0 (T28) and B0 (T29); not signed off as a whole,
+no release.** The RTL drains a lane whose port goes
 inactive and keeps a raised AHB request through an AHB reset, and clock pins are judged at 60 ps at
 SS (specification, sections Lane FIFO, Register block and Clock distribution). Both levels are
 laid out on this RTL (`runs/p20_t23_drain_orphan_clock_ss.rst`, `runs/p21_t23_post_eco.rst`,
@@ -30,12 +30,14 @@ its budget in shift (the period less the partition's own reset path and 20 ps): 
 (`shift` at SS +18.0 ps, against -10.6 ps on T26), scan shift (52 chains) and clock pins at SS
 (51.7 ps), and fail the hold-cell share (13.32% against under 8%; the hold cell stage that brought
 it to 11.29% in trial H2 is not in the chain, since its routing has not come clean). The B0 ECO of
-T28 (run T29), whose long-net splits are now judged against the reset budget in shift, has finished its flow (224 of
-32,217 cells added, resized or swapped, 10 moved) and is in its sign-off run; its sign-off and own
-checks are not in at this commit.
+T28 (run T29), whose long-net splits are now judged against the reset budget in shift, ends **SIGNOFF OPEN** on the B0
+limits (29 checks pass, DRC included; open: mutants; setup +6.3 ps, hold +2.10 ps with 10 ps of
+uncertainty, worst signal pin 83.8 ps, 115 cells changed and 10 moved in sign-off's count), and its
+own checks pass flat timing (`shift` at SS +19.1 ps, -37.2 ps on T27), scan shift and clock pins at
+SS (51.6 ps) and fail the hold-cell share only (13.32%).
 Runs T26 and T27, the layout before, signed off OPEN with only the mutant draw open and failed
 flat timing in `shift` at SS (-10.6 ps at A0, -37.2 ps at B0). `make handoff` has written the A0
-and B0 views from P21, P22, T26 and T27, not yet from T28 and T29. Release 1.0 is
+and B0 views from P21, P22, T28 and T29. Release 1.0 is
 not declared: it needs one `make signoff` from a clean checkout on the present RTL, and the open
 items below. Figures name the run that made them (`runs/index.rst`; P: partition, T: top) or the
 testbench run on the same RTL. RTL freeze starts from commit 254df35 (specification, section RTL
@@ -43,25 +45,25 @@ freeze).
 
 | target | required | A0 | B0 |
 |---|---|---|---|
-| core clock | 1.125 GHz, setup met at SS with OCV | partition +22.4 ps (P21, PASS); top +5.9 ps in `func`, +155.2 ps in `shift` (T28, OPEN) | partition +22.7 ps (P22, PASS); top +6.3 ps in `func`, +101.1 ps in `shift` (T27, OPEN) |
+| core clock | 1.125 GHz, setup met at SS with OCV | partition +22.4 ps (P21, PASS); top +5.9 ps in `func`, +155.2 ps in `shift` (T28, OPEN) | partition +22.7 ps (P22, PASS); top +6.3 ps in `func`, +157.5 ps in `shift` (T29, OPEN) |
 | SerDes word clock | 805.66 MHz | partition +490.4 ps at SS (P21, finishing report on the extracted wires); top +131.6 ps (T26, finishing report) | partition +490.4 ps (P22, finishing report); top +131.6 ps (T27, finishing report) |
 | AHB clock | 500 MHz | top +361.3 ps at SS (T26, finishing report) | top +375.3 ps (T27, finishing report) |
-| hold at FF | met; B0 with 10 ps of hold uncertainty | partition +5.0 ps (P21, PASS); top +5.7 ps in `func`, +5.37 ps in `shift` (T28) | partition +0.52 ps with 10 ps of uncertainty (P22, PASS); top +2.13 ps in `func`, +2.10 ps in `shift` with 10 ps (T27) |
+| hold at FF | met; B0 with 10 ps of hold uncertainty | partition +5.0 ps (P21, PASS); top +5.7 ps in `func`, +5.37 ps in `shift` (T28) | partition +0.52 ps with 10 ps of uncertainty (P22, PASS); top +2.1 ps in `func` and in `shift` with 10 ps (T29) |
 | max transition | 110 ps signal (B0 85 ps), 60 ps clock | signal: partition worst 91.4 ps at SS (P21, PASS); top 104.2 ps (T26; 163 ps at the AHB port buffer in T23, moved). Clock pins at SS by `scripts/clock_slew.tcl` on sign-off's SS extraction: partition 45.3 ps (P21); top 51.7 ps (T26) | signal: partition worst 82.97 ps at SS (P22, PASS); top 83.8 ps (T27; every pin, clock pins too, within 85). Clock pins at SS: partition 45.3 ps (P22, tree frozen); top 51.6 ps (T27) |
 | I/O budgets | 400 / 490 / 435 ps, AHB 1.0 ns | partition meets every port budget, port skew 39.1 ps against 44.4 (P21); top core_clk port skew 38.4 ps against 44.4, AHB 57.3 ps against 100 (T26; 47.6 ps in T23) | partition as A0, port skew 39.1 ps (P22); top core_clk 39.0 ps (T27) |
 | size | about 28,000 cells per partition, 14,000 of top logic, 238,000 per edge | partition 63,732 cells after synthesis, 80,106 after routing (P21); top 13,985 after synthesis, 32,217 after routing (T26, sign-off's count) | partition 80,106 (P22, swaps only); top 32,230 (T27) |
 | outline | about 7:1, one row, 56% | die 1,223.9 x 180.1 um, 6.80:1 (T21, unchanged in T26); partitions 149.0 x 166.6 um, 57.59% (P21) | frozen, unchanged (P22's and T27's frozen checks) |
 | channels | 10 um at most | 2.16 um (T26, `check-metrics-top`) | frozen |
 | layers | M2-M6 partition, top to M7, M8-M9 power | partition on M2-M6 (P21); top on M2-M7 (T26, 1,050 um on M7) | unchanged (P22, T27) |
-| SLVT share | 25% at most | partition 1.19% (P21); top 3.19% (T28) | partition 1.19% (P22); top 3.31% (T27) |
-| hold buffers | under 8% of cell area | partition 4.64% (P21); **top 13.32%, open** (T28, as T26 and T23; 12.42% on the previous layout, T21; 11.29% in trial H2 of the hold cell stage, not routed clean) | partition 4.64% (P22, swaps only); **top 13.32%, open** (T27) |
+| SLVT share | 25% at most | partition 1.19% (P21); top 3.19% (T28) | partition 1.19% (P22); top 3.34% (T29) |
+| hold buffers | under 8% of cell area | partition 4.64% (P21); **top 13.32%, open** (T28, as T26 and T23; 12.42% on the previous layout, T21; 11.29% in trial H2 of the hold cell stage, not routed clean) | partition 4.64% (P22, swaps only); **top 13.32%, open** (T29) |
 | static IR drop | 1% partition, 2% top | partition 0.50% (P21); top 1.67% (T26) | partition 0.50% (P22); top 1.67% (T27) |
 | B0 change caps | 4% added or resized, 2% moved | forecast: partition 5 changes (P21), top 48 nets over 85 ps (T26, `check-metrics-top`) | partition 85 threshold swaps of 80,106 cells (0.11%), 0 moved (P22); top 13 added, 40 resized and 161 swapped of 32,217 (0.66%), 10 moved (0.03%) by `make b0-changes-top`, 111 changed and 10 moved in sign-off's own count (T27) |
 | latency | 9 core cycles at most | FIFO write at core cycle 8 in every mode (`make check-latency` on the present RTL) | RTL as A0 |
 | throughput | 2.77 blocks per core cycle or more | 2.7776 (test=workload, P21's sign-off) | 2.7776 (P22) |
 | mutants | 26 of 30, 14 of 20 in control | partition 27 and 18 (P21); **top 24 and 19, open** (T26) | partition 27 and 18 (P22); **top 24 and 19, open** (T27) |
 | coverage | 90% of lines and branches | partition 98.4% / 97.3% (P21); top 98.5% / 97.5% (T26) | partition 98.4% / 97.3% (P22); top 98.5% / 97.5% (T27) |
-| flat timing | met at SS and FF in both modes | top passes: `func` setup +12.4 / +192.6 ps and hold +19.4 / +5.0 ps at SS / FF, `shift` setup +18.0 / +327.3 ps and hold +22.5 / +6.1 ps (T28; -10.6 ps in `shift` at SS on T26) | **top fails one path** with the B0 constraints: `func` setup +12.8 ps and hold +14.6 ps at SS, `shift` setup **-37.2** ps and hold +19.4 ps at SS, at FF `func` setup +192.5 ps and hold +1.0 ps, `shift` +312.0 and +1.1 ps with 10 ps of hold uncertainty (T27) |
+| flat timing | met at SS and FF in both modes | top passes: `func` setup +12.4 / +192.6 ps and hold +19.4 / +5.0 ps at SS / FF, `shift` setup +18.0 / +327.3 ps and hold +22.5 / +6.1 ps (T28; -10.6 ps in `shift` at SS on T26) | top passes with the B0 constraints: `func` setup +12.8 ps and hold +14.6 ps at SS, `shift` setup +19.1 ps and hold +19.4 ps at SS, at FF `func` setup +192.5 ps and hold +1.0 ps, `shift` +331.2 and +1.1 ps with 10 ps of hold uncertainty (T29; -37.2 ps in `shift` at SS on T27) |
 | power | none stated | partition 79.9 mW at TT on the workload (P21); top with its partitions 655.2 mW (T26) | partition 79.9 mW (P22); top 655.2 mW (T27) |
 
 On the new layout these are closed: the partition's sign-off in A0 (P21) and B0 (P22), the B0
@@ -95,10 +97,9 @@ figure and cause where it has one:
   beside column 0's tap), so it is not in the chain (`runs/t28_t29_hold_cells_reset_budget.rst`).
   Over the whole edge the share is 5.02% (T23 and P21); the specification holds each level to the
   bar.
-- `check-flat-timing`: the A0 top (T28) passes in every mode and corner (`shift` at SS +18.0 ps,
-  -10.6 ps on T26); the B0 top (T29) had not been timed flat at this commit. The top's resize,
-  threshold and B0 stages hold each partition's reset pin to its shift budget; the tree stage and
-  the routed ECOs do not carry the budget yet and were not run again.
+- The partitions' reset budget in shift is held by the top's resize, threshold and B0 stages; the
+  tree stage and the routed ECOs do not carry it yet and were not run again (flat timing passes on
+  T28 and T29).
 - Release 1.0 and its tag wait for one `make signoff` from a clean checkout on the present RTL;
   run R1, on commit 3037f6f, was of the previous RTL and was not finished.
 
