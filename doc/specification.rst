@@ -1192,7 +1192,7 @@ reach the limit: run T15's driver of ``place15108/A``, a BUFx2 at the end of an 
 115.5 ps at SLVT in the flow and in sign-off alike.
 
 The last stage (``5_5_vt``) changes threshold voltages only, on the extraction of the last routed
-stage before it (at the top the hold cell stage below, in the partition the resize stage). A cell
+stage before it (at the top the port buffer stage below, in the partition the resize stage). A cell
 at another threshold keeps its footprint and pins, so no wire is routed again and the extraction
 stays valid. Hold is mended in the functional mode and then in shift (scan ports timed), each to
 5 ps at both corners: the cells of an endpoint's worst path move to a slower threshold (SLVT to LVT
